@@ -96,3 +96,9 @@ max = 672
 figure = "bench_engines"
 min = 3
 max = 5
+
+# Outline at RTL freeze: 332.64 x 167.40 um, from 53% starting utilization at 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 55570
+max = 55800
