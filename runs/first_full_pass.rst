@@ -115,4 +115,4 @@ Open points
 - The kit has no antenna rules and no diode cell, so the antenna check only confirms that none is broken.
 - The fakerams have no layout, so their cells are empty in the GDS. The block's pins are copied from the pin datatype (251) to the drawn one (0), the datatype that the kit's layout check reads. The platform's KLayout deck was run on four windows of 12 um only (the core, a rate macro's pin side, a context channel and the meter band), and found nothing more than 1 um inside them beyond the markers that stock blocks show. LVS, IR drop (Design review of the Tilcara-QIV plan, finding 7), power and the full sign-off run were not run in this pass.
 - Fill is plain filler cells, 814,533 of them in the widths of one and two sites, which makes the DEF and GDS 170 MB each. No decap cells are placed. Decap cells placed ahead of the detailed route would cut the count.
-- The final netlist was proved equal to the synthesized one (eqcheck, registers paired, scan_en held at 0), and it passes the scan shift through all 16 chains and the four-state reset run, both without delays. These were run by hand, not by a make target.
+- The final netlist was proved equal to the synthesized one (by the equivalence checker, registers paired, scan_en held at 0), and it passes the scan shift through all 16 chains and the four-state reset run, both without delays. These were run by hand, not by a make target.

@@ -41,7 +41,7 @@ The sign-off command ran whole on a copy of the routed A0 layout of commit ddb53
 
 The failures, by class:
 
-* **Testbench on netlist forms.** Runs ``core_reset`` and ``reg_reset`` fail on the final netlist from every start, and on the form of the RTL that the mutant check simulates, at the check of a register read made in the first cycle after a core reset ends: the bench counts the request as open during the reset and so expects it acknowledged without being performed, but it is performed (``reg_ack`` with ID 0x51490103). Both runs pass on the RTL in Verilator and Poppy and on the synthesized netlist, and the equivalence checks prove the final netlist equal to the RTL. The mutant check stops at this baseline, so no mutant is drawn. The cause is not found. The interface document lets a request that begins within three ``reg_clk`` cycles of the reset's end be performed or not, so the bench's check is stricter than the specification there, but the run has not been changed. Pending.
+* **Testbench on netlist forms.** Runs ``core_reset`` and ``reg_reset`` fail on the final netlist from every start, and on the form of the RTL that the mutant check simulates, at the check of a register read made in the first cycle after a core reset ends: the bench counts the request as open during the reset and so expects it acknowledged without being performed, but it is performed (``reg_ack`` with ID 0x51490103). Both runs pass on the RTL in Verilator and in the team's simulator and on the synthesized netlist, and the equivalence checks prove the final netlist equal to the RTL. The mutant check stops at this baseline, so no mutant is drawn. The cause is not found. The interface document lets a request that begins within three ``reg_clk`` cycles of the reset's end be performed or not, so the bench's check is stricter than the specification there, but the run has not been changed. Pending.
 * **record.** ``runs/signoff.csv`` does not exist yet; the run was not made with ``--record``. Pending.
 
 Not covered by this run: the IR drop was taken with every M9 pin shape as a supply, not with the bumps as 16 um pads every 50 um that the plan asks for (review finding 7), and not with B0's power. The macros' views are typical only, so every figure that touches them is an estimate.
