@@ -111,8 +111,8 @@ $(STAMPS)/cts: flow/cts.tcl $(SETTINGS) $(SDC) $(BUILD)/placed.odb FORCE
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	$(call heavy_stage,cts)
 
-# global and detailed routing
-route: $(BUILD)/route_detail.odb
+# global and detailed routing, then hold repair on the extracted wires
+route: $(BUILD)/route_hold.odb
 
 $(STAMPS)/route_global: flow/route_global.tcl $(SETTINGS) $(SDC) $(BUILD)/cts.odb FORCE
 	$(content_stamp)
@@ -124,6 +124,11 @@ $(STAMPS)/route_detail: flow/route_detail.tcl $(SETTINGS) $(SDC) $(BUILD)/route_
 $(BUILD)/route_detail.odb: $(STAMPS)/route_detail
 	$(call heavy_stage,route_detail)
 
+$(STAMPS)/route_hold: flow/route_hold.tcl $(SETTINGS) $(SDC) $(BUILD)/route_detail.odb FORCE
+	$(content_stamp)
+$(BUILD)/route_hold.odb: $(STAMPS)/route_hold
+	$(call heavy_stage,route_hold)
+
 # fill, final checks and outputs, then timing of the final database: the
 # functional mode at the B0 and the sign-off period, shift mode, and the
 # clock slew at TT
@@ -131,7 +136,7 @@ FINAL := $(BUILD)/final
 FINAL_REPORTS := func_1200 func_1250 shift_10000 typical_1250
 final: $(FINAL)/tilcara.def $(foreach report,$(FINAL_REPORTS),$(REPORTS)/final_$(report)_summary.txt)
 
-$(STAMPS)/finish: flow/finish.tcl $(SETTINGS) $(SDC) $(BUILD)/route_detail.odb FORCE
+$(STAMPS)/finish: flow/finish.tcl $(SETTINGS) $(SDC) $(BUILD)/route_hold.odb FORCE
 	$(content_stamp)
 $(FINAL)/tilcara.def: $(STAMPS)/finish
 	$(call heavy_stage,finish)

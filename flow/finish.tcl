@@ -1,7 +1,7 @@
 # Fill, final checks, and the final DEF, netlist and parasitics
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $build/route_detail.odb
+read_db $build/route_hold.odb
 set clock_tree_built 1
 flow_corners
 

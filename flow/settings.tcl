@@ -34,14 +34,12 @@ set layout_allowance 1.20
 set core_margin 1.08
 set macro_halo 2.0
 set macro_pin_gap 0.216
-set context_channel 20.0
-set context_gap 30.0
+set context_gap 40.0
 set bank_channel 14.0
 set tap_distance 25
 set meter_band {88 115}
 set meter_band_strips {0.5 2.0}
 set meter_stage_width 40.0
-set context_apron 15.0
 
 # pins
 set header_window {60 270}
@@ -135,13 +133,17 @@ set macro_tree_path 80
 set setup_margin 0
 set hold_margin 10
 
-# Routing. Detailed routing should start from global routes without
-# overflow. This floorplan leaves 350 to 450 gcell edges a track or two over
-# the derated capacity, nearly all where the parser's wires cross the inner
-# context macros on M6, and the detailed router routes it clean in six
-# to eight passes. The limit holds that until the context store is laid out anew.
+# Hold is repaired again on the extracted wires of the routed block, where
+# the timing reads as sign-off's does. Ends under this margin at SS or FF get
+# a buffer, which leaves the block about 9 ps at FF for timing at the top.
+set route_hold_margin 5
+
+# Routing. Detailed routing starts only from global routes whose overflow
+# is within this limit. The last 300 or so edges are a track or two over the
+# derated capacity, in the meter band under the west context macros, where
+# the meter bus and the engines' wires cross.
 set route_adjustments {M2-M7 0.25}
-set route_overflow_limit 500
+set route_overflow_limit 340
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set rc_rules $platform/rcx_patterns.rules
 
