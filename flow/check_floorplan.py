@@ -252,22 +252,13 @@ def check_macros(checks, design, settings, masters, core):
         if side is None:
             problems.append(f"{name} is placed {component['orient']}, which turns its pin edge")
         sides[name] = side
-    # The inner context macros face each other across the central channel,
-    # which the parser fills, and the outer two face the corners.
-    channels = {"fakeram7_64x256": number(settings, "context_gap"),
+    channels = {"fakeram7_64x256": number(settings, "context_channel"),
                 "fakeram_256x64": number(settings, "bank_channel")}
-    context = sorted((name for name, component in macros.items() if component["master"] == "fakeram7_64x256"),
-                     key=lambda name: boxes[name][0])
-    outer = {context[0]: "west", context[-1]: "east"} if len(context) == 4 else {}
     for name, component in sorted(macros.items()):
         master = component["master"]
         if master not in channels or sides[name] is None:
             continue
         box = boxes[name]
-        if name in outer:
-            if sides[name] != outer[name]:
-                problems.append(f"{name} faces {sides[name]}, not out to the {outer[name]} corner")
-            continue
         nearest = None
         for other, other_box in boxes.items():
             if other == name or other_box[1] >= box[3] or box[1] >= other_box[3]:
@@ -286,15 +277,14 @@ def check_macros(checks, design, settings, masters, core):
             problems.append(f"{name} has no {master} facing its pins")
         elif not wanted - TOLERANCE <= nearest[1] <= wanted + 0.5:
             problems.append(f"{name} faces {nearest[0]} across {nearest[1]:.2f} um, the channel is {wanted:.0f} um")
-        elif sides[name] == "east" and master != "fakeram7_64x256":
+        elif sides[name] == "east":
             other_box = boxes[nearest[0]]
             channel = (box[2], max(box[1], other_box[1]), other_box[0], min(box[3], other_box[3]))
             covered = any(blockage["soft"] and contains(blockage["rect"], channel) for blockage in design["blockages"])
             if not covered:
                 problems.append(f"the channel east of {name} has no soft placement blockage")
     checks.report("macro orientation", problems,
-                  "R0 and MY only, every pair faces across its pin channel, each bank channel under a soft blockage, "
-                  "the outer context macros face the corners")
+                  "R0 and MY only, every pair faces across its pin channel, each channel under a soft blockage")
 
     # halos on the three sides away from the pins
     problems = []

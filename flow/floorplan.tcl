@@ -95,18 +95,17 @@ proc snap {value step origin {direction up}} {
     return [expr {$origin + floor($steps + 1e-6) * $step}]
 }
 
-# Context store at the north centre. The two inner macros face each other
-# across the central channel, where the parser writes them from, and the
-# outer two stand back to back with them and face the corners. Each macro is
-# snapped from the edge of the one before, so that no gap shrinks.
+# Context store: two facing pairs at the north centre. The pins are on the
+# left edge, so the west macro of each pair is mirrored.
 set context [macros_of fakeram7_64x256 u_context]
-set context_span [expr {4 * $context_width + 2 * $macro_halo + $context_gap}]
+set context_span [expr {4 * $context_width + 2 * $context_channel + $context_gap}]
 set x [expr {$centre - $context_span / 2.0}]
 set y [snap [expr {$core_top - $context_height - 0.048}] $row_height $core_bottom down]
-foreach name $context orientation {R0 MY R0 MY} gap [list $macro_halo $context_gap $macro_halo 0] {
-    set x [snap $x $site_width $core_left]
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-    set x [expr {$x + $context_width + $gap}]
+set steps [list [expr {$context_width + $context_channel}] [expr {$context_width + $context_gap}] \
+    [expr {$context_width + $context_channel}] 0]
+foreach name $context orientation {MY R0 MY R0} step $steps {
+    place_macro -macro_name $name -location [list [snap $x $site_width $core_left] $y] -orientation $orientation
+    set x [expr {$x + $step}]
 }
 
 # Rate buckets at the south-west and replay filter at the south-east, each
@@ -200,9 +199,9 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $added taps added where a row had none within reach"
 
-# Soft blockages over the bank channels and 5 um past their open ends, so
-# that global placement keeps logic out of the channel mouths and leaves the
-# room to buffers. The central context channel is left open to the parser.
+# Soft blockages over the pin channels and 5 um past their open ends, so that
+# global placement keeps logic out of the channel mouths and leaves the room
+# to buffers.
 proc channel_blockage {x1 y1 x2 y2} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set blockage [odb::dbBlockage_create [ord::get_db_block] \
@@ -210,6 +209,24 @@ proc channel_blockage {x1 y1 x2 y2} {
     $blockage setSoft
 }
 set mouth 5.0
+foreach {west east} $context {
+    set west_box [[$block findInst $west] getBBox]
+    set east_box [[$block findInst $east] getBBox]
+    channel_blockage [expr {[$west_box xMax] / double($dbu)}] [expr {[$west_box yMin] / double($dbu) - $mouth}] \
+        [expr {[$east_box xMin] / double($dbu)}] [expr {[$west_box yMax] / double($dbu)}]
+}
+
+# The 1,042 wires of a context pair leave its channel through the mouth and
+# spread below both macros, where the first global route overflowed most.
+# A wider soft blockage under each mouth leaves that room to the wires.
+foreach {west east} $context {
+    set west_box [[$block findInst $west] getBBox]
+    set east_box [[$block findInst $east] getBBox]
+    channel_blockage [expr {[$west_box xMax] / double($dbu) - $context_apron}] \
+        [expr {[$west_box yMin] / double($dbu) - $context_apron}] \
+        [expr {[$east_box xMin] / double($dbu) + $context_apron}] [expr {[$west_box yMin] / double($dbu)}]
+}
+
 foreach group {u_rate u_replay} {
     set names [macros_of fakeram_256x64 $group]
     foreach {west east} [lrange $names 0 3] {west_top east_top} [lrange $names 4 7] {

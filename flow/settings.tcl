@@ -34,12 +34,14 @@ set layout_allowance 1.20
 set core_margin 1.08
 set macro_halo 2.0
 set macro_pin_gap 0.216
-set context_gap 40.0
+set context_channel 20.0
+set context_gap 30.0
 set bank_channel 14.0
 set tap_distance 25
 set meter_band {88 115}
 set meter_band_strips {0.5 2.0}
 set meter_stage_width 40.0
+set context_apron 15.0
 
 # pins
 set header_window {60 270}
@@ -83,6 +85,12 @@ proc flow_timing {} {
     unset_case_analysis [get_ports scan_en]
     set_clock_transition $::ideal_clock_slew [all_clocks]
     source $::platform/setRC.tcl
+
+    # The platform prices every signal wire near M3's resistance, so that
+    # repair put a buffer about every 33 um on the meter bus, some 4,700 on
+    # its path across the meter band. Wires long enough to need buffers route on M4 and
+    # above, so estimates are made on M4.
+    set_wire_rc -signal -layer M4
     set_dont_use $::layout_dont_use
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
@@ -139,9 +147,10 @@ set hold_margin 10
 set route_hold_margin 5
 
 # Routing. Detailed routing starts only from global routes whose overflow
-# is within this limit. The last 300 or so edges are a track or two over the
-# derated capacity, in the meter band under the west context macros, where
-# the meter bus and the engines' wires cross.
+# is within this limit. The edges that are left lie a track or two over the
+# derated capacity in the meter band, where the meter bus crosses the
+# engines' wires, and their count swings widely with small changes of the
+# placement (see the A0 closure record).
 set route_adjustments {M2-M7 0.25}
 set route_overflow_limit 340
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
@@ -169,6 +178,7 @@ proc flow_corners {{corners {slow fast}}} {
     }
     set ::flow_scenes $corners
     source $::platform/setRC.tcl
+    set_wire_rc -signal -layer M4
     set_wire_rc -clock -layer M5
     flow_constraints
     set_dont_use $::layout_dont_use
