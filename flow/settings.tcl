@@ -152,7 +152,7 @@ set route_hold_margin 5
 # engines' wires, and their count swings widely with small changes of the
 # placement (see the A0 closure record).
 set route_adjustments {M2-M7 0.25}
-set route_overflow_limit 340
+set route_overflow_limit 320
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set rc_rules $platform/rcx_patterns.rules
 
