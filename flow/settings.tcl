@@ -86,10 +86,10 @@ proc flow_timing {} {
     set_clock_transition $::ideal_clock_slew [all_clocks]
     source $::platform/setRC.tcl
 
-    # The platform prices every signal wire near M3's resistance, so that
-    # repair put a buffer about every 33 um on the meter bus, some 4,700 on
-    # its path across the meter band. Wires long enough to need buffers route on M4 and
-    # above, so estimates are made on M4.
+    # The platform prices every signal wire at 32 ohm/um, near M3's
+    # resistance, while wires long enough to need a buffer route on M4
+    # (20 ohm/um) and above. Estimated on M4, repair leaves about 3,000 fewer
+    # cells, a third of them in the crowded meter band.
     set_wire_rc -signal -layer M4
     set_dont_use $::layout_dont_use
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
