@@ -21,7 +21,7 @@ PLACED_DEF := $(BUILD)/placed.def
 EARLY_CONFIG ?= signoff/tilcara.toml
 
 .PHONY: synth floorplan place report equivalence early check-floorplan picture ci-flow clean-flow FORCE units function model ci signoff \
-	cts route final gds full check-utilization check-vt-share check-clock-tree check-ir-b0 picture-final doc-picture views
+	cts route final gds full check-utilization check-vt-share check-clock-tree check-ir-b0 picture-final doc-picture views paths
 
 # A stage is redone when the content of its inputs changes, not their dates:
 # each stamp holds the sums of the inputs and is rewritten only when they differ.
@@ -150,6 +150,23 @@ $(REPORTS)/final_%_summary.txt: $(STAMPS)/report_final
 	$(call PNR_HEAVY_STAGE,flow/report_final.tcl) > $(LOGS)/report_final_$*.log 2>&1 || { tail -25 $(LOGS)/report_final_$*.log; exit 1; }
 	@cat $@
 
+# worst paths of the final database, a session for each mode, corner and
+# period: setup at SS at the sign-off and the B0 period, hold at FF in both
+# modes, and the tables of the run record from them
+PATHS := $(REPORTS)/paths
+PATH_REPORTS := func_slow_1250 func_slow_1200 func_fast_1250 shift_fast_10000
+paths: $(PATHS)/tables.rst
+
+$(STAMPS)/paths: flow/worst_paths.tcl $(SETTINGS) $(SDC) $(FINAL)/tilcara.def FORCE
+	$(content_stamp)
+$(PATHS)/paths_%.txt: $(STAMPS)/paths
+	@mkdir -p $(LOGS)
+	@FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) FLOW_PERIOD=$(word 3,$(subst _, ,$*)) \
+	$(call PNR_HEAVY_STAGE,flow/worst_paths.tcl) > $(LOGS)/paths_$*.log 2>&1 || { tail -25 $(LOGS)/paths_$*.log; exit 1; }
+
+$(PATHS)/tables.rst: flow/worst_paths.py $(foreach report,$(PATH_REPORTS),$(PATHS)/paths_$(report).txt)
+	@python3 flow/worst_paths.py $(filter %.txt,$^) > $@.new && mv $@.new $@
+
 # hand-off views: an abstract LEF, a Liberty model at each corner and the SDC,
 # each corner in a session of its own
 VIEW_CORNERS := slow typical fast
@@ -176,7 +193,7 @@ $(FINAL)/tilcara.gds: $(STAMPS)/gds
 	echo "gds: $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 
 # everything to GDS, with the hand-off views
-full: place final gds views
+full: place final gds views paths
 
 # timing at the sign-off period and at the B0 period
 report: $(REPORTS)/summary_1250.txt $(REPORTS)/summary_1200.txt

@@ -29,8 +29,11 @@ if {$mode eq "typical"} {
 set clk_period $::env(FLOW_PERIOD)
 
 # The parasitics come first, so that the port budgets count from the mean
-# arrival of the routed tree.
-read_spef $build/final/tilcara.spef
+# arrival of the routed tree. They are read for each corner, as sign-off
+# reads them.
+foreach scene $flow_scenes {
+    read_spef -corner $scene $build/final/tilcara.spef
+}
 read_sdc $sdc
 set name final_${mode}_$clk_period
 
