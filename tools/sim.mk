@@ -1,7 +1,8 @@
 # Simulator command lines for the unit tests and the model check.
 
 SIM_BUILD := build/sim
-UNIT_TESTS := hkdf_engine header_unmask token_check header_parser verdict_queue rate_limiter register_port model
+UNIT_TESTS := hkdf_engine header_unmask token_check header_parser verdict_queue rate_limiter register_port model \
+	engine_stall
 
 # one unit test: list name, top, extra plusargs
 SIMULATE = mkdir -p $(SIM_BUILD) && poppy sim -f tests/unit/lists/$(1).f --top $(2) --seed 1 $(3) > $(SIM_BUILD)/$(1).log 2>&1; \
@@ -29,6 +30,17 @@ unit-rate_limiter:
 	@$(call SIMULATE,rate_limiter,rate_limiter_tb,)
 unit-register_port:
 	@$(call SIMULATE,register_port,register_port_tb,)
+# The stall probe runs every run of the testbench, with its plusargs from
+# design.json, and fails if any engine stalls in any of them.
+ENGINE_STALL_RUNS := $(shell python3 -c "import json; print(' '.join(run.replace(' ', '@') for run in json.load(open('design.json'))['bench']['plusargs']))")
+unit-engine_stall:
+	@mkdir -p $(SIM_BUILD); status=0; index=0; \
+	for run in $(ENGINE_STALL_RUNS); do \
+		index=$$((index + 1)); \
+		poppy sim -f tests/unit/lists/engine_stall.f --top engine_stall_tb --seed 1 $$(echo $$run | tr '@' ' ') \
+			> $(SIM_BUILD)/engine_stall_$$index.log 2>&1 || status=1; \
+		echo "$$run: $$(tail -1 $(SIM_BUILD)/engine_stall_$$index.log)"; \
+	done; exit $$status
 unit-model: $(SIM_BUILD)/cross_check.txt
 	@$(call SIMULATE,model,model_tb,+cross=$(SIM_BUILD)/cross_check.txt)
 
