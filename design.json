@@ -80,7 +80,9 @@
       "+test=core_reset +seed=6",
       "+test=reg_reset +seed=7",
       "+test=random +seed=8",
-      "+test=stress +seed=9"
+      "+test=stress +seed=9",
+      "+test=backpressure +seed=10 +core_first",
+      "+test=keys +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

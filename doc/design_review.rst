@@ -192,3 +192,72 @@ The changes made since the plan (resets synchronized on assertion, three engines
      - minor
      - Servers avoid that token form; neighbours drop a reset block's outstanding handles.
      - integration notes
+
+Testbench gaps after the A0 sign-off
+------------------------------------
+
+These cases were open in the README's list of known weaknesses when A0 was signed off. They are not review findings. Each row gives the gap, what the testbench now does, and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - gap
+     - severity
+     - what the testbench does
+     - covered by
+   * - 34
+     - No run held the verdict port long enough to stall an HKDF engine, so mutant 91 (an SHA-256 core that keeps adding after ``done``) was left as unreachable.
+     - minor
+     - The verdict port is held for 300, 600, 1,200 and 2,400 cycles in full-rate traffic, and every verdict is checked against the model. An engine still never stalls: its key goes through the context store's read port to the unmask engine, whose result is a pulse that the verdict queue always takes, so the verdict port cannot hold a key back. The longest key wait in any run is 11 cycles, against the 198 that a stall needs.
+     - ``backpressure``; the engine stall probe (``tests/unit/engine_stall_tb.sv``, no stall allowed, over every run); HKDF engine unit test (a key held past the fourth compression)
+   * - 35
+     - ``KEY_INSTALL`` was never written while an install was busy.
+     - minor
+     - A second ``KEY_INSTALL`` to another slot follows each of seven installs, with and without token checks in progress. The first install must always complete into its own slot, and the second slot must hold the new key when the write was performed, or stay invalid when it was ignored. Both outcomes must occur.
+     - ``keys`` (2 ignored, 5 performed); interface, section Register port
+   * - 36
+     - No token check overlapped an install of its slot.
+     - minor
+     - 48 tokens, alternately under the old and the new key of slot 0, are in flight while slot 0 is installed again. Each verdict must match the model under one of the two keys, checks under the new key must not come before the write was requested, and no packet checked under the old key may have been accepted after one checked under the new key. Tokens sent after ``STATUS`` bit 3 clears must use the new key.
+     - ``keys`` (8 checks under the old key, 40 under the new); interface, section Requests that meet
+   * - 37
+     - No token had nonzero bytes 6 and 7.
+     - minor
+     - Four tokens with bytes 6 and 7 of ``FFFF``, ``8000``, ``0001`` and ``5AA5`` under a valid tag are forwarded as new, and the same tokens with one bit of byte 6 or 7 changed are dropped with ``TAG``.
+     - ``keys``
+   * - 38
+     - The reset pins were written from class tasks with blocking assignments between clock edges, which the register pins had shown to be fragile in the simulator.
+     - minor
+     - The tasks set variables of their own, and static processes drive ``rst_n`` and ``reg_rst_n`` from them at the same instant, so the resets keep their places between the edges.
+     - every run, on the RTL and on the synthesized and final netlists
+
+Reset requirements and their tests
+----------------------------------
+
+The resets are specified in the interface document, section Resets, and in the specification, section Clocking and resets. The table names the run that covers each requirement. Runs are the top-level testbench's, and the netlist runs are the sign-off's runs of every test on the synthesized and final netlists from three random starts and from all ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requirement
+     - covered by
+   * - outputs fall within three cycles of the receiving clock: ``header_ready`` and ``verdict_valid`` after ``rst_n``, ``reg_ack`` after either reset
+     - every run that applies a reset (checked at every edge)
+   * - ``rst_n`` alone: packets lost, registers and key slots reset, ``STATUS`` bit 0 set, memory clear of at least 256 cycles with ``header_ready`` low, ``meter_out`` still following ``meter_in``
+     - ``core_reset``, ``memories``, ``stress``
+   * - ``reg_rst_n`` alone: ``reg_ack`` falls, packet traffic unaffected
+     - ``reg_reset`` (six resets during traffic, no packet lost), ``stress``
+   * - each reset in mid-traffic
+     - ``rst_n``: ``core_reset`` (one at 40 ns, three of random length); ``reg_rst_n``: ``reg_reset``; both: ``reg_reset``, ``stress``
+   * - an access in the first cycle after each reset ends
+     - register read one, two and three ``reg_clk`` cycles after ``rst_n`` (``core_reset``), ``reg_rst_n`` and both (``reg_reset``); a header beat offered in the first cycle after ``rst_n`` (``core_reset``)
+   * - the minimum length of 40 ns
+     - ``rst_n`` alone: ``core_reset``; ``reg_rst_n`` alone and both together: ``reg_reset``
+   * - a reset in each cycle of a register transfer
+     - ``reg_reset``: each reset alone and both together, in each of 16 cycles of a read and of a write, and a cut ``STATUS`` clear and ``KEY_INSTALL`` for ``rst_n`` alone and both
+   * - a request open during a reset is acknowledged without being performed, and one dropped before the resets end gets no acknowledge
+     - ``reg_reset`` (open requests); ``backpressure`` (a write raised and dropped inside each reset alone and both together)
+   * - from a random start
+     - the netlist runs of every test, where both resets are applied from the start and the register port's is released first, except in ``backpressure``, where ``rst_n`` is released first; four-state reset run, phases core_alone and reg_alone (each reset alone while the other domain runs)

@@ -414,7 +414,9 @@ The register port is a four-phase handshake synchronous to ``reg_clk``. The mast
 
 Other addresses read 0 and ignore writes. All registers are in the core domain and are reset by a core reset.
 
-A key install clears the slot's valid bit, expands the key into its round keys and CMAC subkey, and sets the bit again 47 cycles after it starts. An install waits for a token check in progress (up to 70 cycles), so the bit is set at most 117 cycles after the write is performed, and a read of ``KEY_VALID`` soon after the write can see either value. The token engine checks no token meanwhile. The install reads ``KEY_DATA0`` to ``3`` throughout, so software must not write them while ``STATUS`` bit 3 is set. A token check that started before the install uses the old key, and one that starts after it the new key. A write to ``KEY_INSTALL`` while an install is busy is ignored.
+A key install clears the slot's valid bit, expands the key into its round keys and CMAC subkey, and sets the bit again 47 cycles after it starts. An install waits for a token check in progress (up to 70 cycles), so the bit is set at most 117 cycles after the write is performed, and a read of ``KEY_VALID`` soon after the write can see either value. The token engine checks no token meanwhile. The install reads ``KEY_DATA0`` to ``3`` throughout, so software must not write them while ``STATUS`` bit 3 is set. A token check that started before the install uses the old key, and one that starts after it the new key.
+
+A write to ``KEY_INSTALL`` while an install is busy is ignored: the install in progress completes into its own slot, and the slot named by the ignored write keeps its key and valid bit. Because an install may wait for a token check, a second write made right after the first one's ``reg_ack`` can find it busy or not, and either outcome is allowed. Only a write that begins more than 117 cycles after the previous one's ``reg_ack`` is surely performed. Software that installs several keys waits for ``STATUS`` bit 3 to clear before the next ``KEY_DATA`` write.
 
 Resets
 ------
@@ -434,5 +436,5 @@ Requests that meet
 
 * Two packets of one prefix, or two copies of one token, are decided one at a time, each reading the bucket and filter state that the other left. Their order is free: decisions mostly follow arrival, but an unchecked packet can be decided before earlier ones. Verdicts leave in decision order, with the parser's verdicts (``FRAMING``, ``FORM``, ``VERSION`` and ``FIELDS``) merged in anywhere.
 * An epoch advance during traffic takes effect between two decisions, as above. A token of the retired epoch that is decided after the retire step gets ``EPOCH``, and one decided before it is judged against the bank as it was.
-* A key install during traffic: see the register port section.
+* A key install during traffic, for the tokens of its slot. Token checks start in the order in which the packets are accepted, and each check uses one key throughout, so the packets checked under the old key were all accepted before those checked under the new key. A packet whose verdict left before ``reg_req`` of the ``KEY_INSTALL`` write rose was checked under the old key, a packet whose first beat is accepted after ``STATUS`` bit 3 reads 0 again is checked under the new key, and a packet in flight in between may be checked under either. A token that is valid under only one of the keys is therefore either judged as usual or dropped with ``TAG``.
 * A register write to ``TIME``, ``LIFETIME`` or the credit registers applies to the token checks and refills that follow it. A packet whose first beat is accepted after ``reg_ack`` of the write rises sees the new value, a packet whose verdict left before ``reg_req`` rose saw the old one, and a packet in flight in between may see either.

@@ -23,7 +23,7 @@ Once the testbench drove the register port from a static process (``register_pin
      - no output reads the stamp
    * - 91
      - ``sha256_core.sv:170``, ``finishing`` stuck at 1
-     - unreachable stall
+     - unreachable stall; caught by the HKDF engine unit test
    * - 100
      - ``replay_filter.sv:146``, the saturation test stuck at 1
      - unreachable count
@@ -40,4 +40,30 @@ Once the testbench drove the register port from a static process (``register_pin
 
 **Mutant 100.** An insert follows only a probe that missed, so it sets at least one of the bank's 65,536 bits, and the first sets four. A bank therefore counts at most 65,533 insertions between clears, and its count can never reach 0xFFFF. The largest count in the ten runs was 77.
 
-After the new tests, ``signoff run signoff/tilcara.toml --only design,bench,mutants`` (``build/mut2/signoff``) drew the same mutants and caught 27 of 30 and 18 of 20. The survivors are 13, 17, 29, 91 and 100. The ten runs still take about 3 s together in Verilator, and runs ``tokens`` and ``foreign`` pass in Poppy.
+After the new tests, ``signoff run signoff/tilcara.toml --only design,bench,mutants`` (``build/mut2/signoff``) drew the same mutants and caught 27 of 30 and 18 of 20. The survivors are 13, 17, 29, 91 and 100. The ten runs still take about 3 s together in Verilator, and runs ``tokens`` and ``foreign`` pass in the team's simulator.
+
+Mutant 91 under back-pressure
+-----------------------------
+
+Mutant 91 had been called unreachable while no run held the verdict port for long, so run ``backpressure`` now holds it for 300, 600, 1,200 and 2,400 cycles in full-rate traffic. A probe around the testbench (``tests/unit/engine_stall_tb.sv``) watches each engine through hierarchical references, counts the cycles in which a key waits and fails on any stall cycle. It ran every one of the twelve runs in Verilator, and ``make unit-engine_stall`` (part of ``make units`` and CI) runs it over the twelve runs in the team's simulator, so that every run asserts that no engine stalls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - keys per engine
+     - longest key wait
+     - stall cycles
+   * - all twelve
+     - 5 to 107
+     - 11 cycles
+     - 0
+   * - ``backpressure``
+     - 53
+     - 7 cycles
+     - 0
+
+The holds reach the engines only as far as the job queue: a key goes through the context store's read port to the unmask engine, and the unmask result is a pulse that the verdict queue always takes, so nothing on the key path waits for the verdict port. A stall needs a key to wait 198 cycles. The probe does fail once a stall can happen: with the unmask handshake ANDed with ``verdict_ready`` in a scratch copy of the top, it reported a 198-cycle key wait in runs ``memories`` and ``backpressure``.
+
+We applied the mutant by hand in a scratch copy of the RTL (``end else if (1'b1)`` in place of ``end else if (finishing)``). All twelve runs pass on it, so it still survives the sign-off's check. The HKDF engine unit test, which holds ``key_ready`` low past the next job's fourth compression, fails on it (slot 31 gets a wrong key) and passes without it. With the scratch top above as well, runs ``backpressure`` and ``memories`` fail on a wrong verdict. The mutant is therefore caught by a test of its unit but cannot be reached from the block's ports. With the twelve runs, ``signoff run signoff/tilcara.toml --only mutants -j 2`` (``build/signoff-T1-mutants``, 479 s) drew the same mutants and again caught 27 of 30 and 18 of 20, with survivors 13, 17, 29, 91 and 100.
+

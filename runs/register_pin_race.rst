@@ -41,3 +41,5 @@ The bench now keeps the request fields that its tasks set in variables of its ow
      - 0, 1, 1
 
 The run ``build/sg-func`` was ``signoff run signoff/tilcara.toml --only bench,gatesim,coverage,mutants -D layout=build/fullpass2``. It still reported gatesim and mutants as failed, only because their pending rows had nothing left to cover, and the rows were removed. The six mutant survivors of that run are listed in the README and answered in a later record. The header, verdict and meter pins were already driven from static processes and are unchanged. The reset pins are still written by class tasks with blocking assignments between clock edges, which the simulator evaluates at once, and every run passes from every start with them.
+
+Later, the reset pins were moved to static processes as well. The tasks set ``rst_n_next`` and ``reg_rst_n_next``, and a process for each pin copies the new value as soon as it changes, so every reset keeps its place between the clock edges. Runs ``core_reset``, ``reg_reset`` and ``stress`` print the same lines and take the same cycles as before, and ``signoff run signoff/tilcara.toml --only design,gatesim`` (``build/signoff-T1-gates``) passed all twelve runs on the synthesized and final netlists from every start.

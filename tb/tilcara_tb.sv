@@ -86,6 +86,19 @@ module tilcara_tb;
     reg_write_data <= reg_write_data_next;
   end
 
+  // The reset pins are driven the same way, from static processes, but as soon as a task changes
+  // them, because each reset is placed at its own time between the clock edges.
+  logic rst_n_next = 1'b0;
+  logic reg_rst_n_next = 1'b0;
+
+  always @(rst_n_next) begin
+    rst_n <= rst_n_next;
+  end
+
+  always @(reg_rst_n_next) begin
+    reg_rst_n <= reg_rst_n_next;
+  end
+
   // Clocks
   real clk_period = 1.25;
 
@@ -304,6 +317,27 @@ module tilcara_tb;
     end
   endfunction
 
+  // A token check that overlaps an install of its slot uses the old key or the new one. Each such
+  // token is minted under one of them, so a tag failure tells which key was used.
+  longint install_request_cycle = 0;
+  packet_record key_choices [$];
+
+  function automatic logic [63:0] judge_key_choice(input packet_record record, input logic [63:0] verdict);
+    logic [127:0] installed;
+    logic [63:0] expected;
+    record.used_new = reason_of(verdict) == REASON_TAG ? !record.minted_new : record.minted_new;
+    if (record.used_new && (install_request_cycle == 0 || cycle < install_request_cycle)) begin
+      bench_error($sformatf("%s (handle %04h) was checked under the new key before the install was requested",
+                            record.label, record.handle()));
+    end
+    installed = model.slot_key[record.choice_slot];
+    model.slot_key[record.choice_slot] = record.used_new ? record.new_key : record.old_key;
+    expected = model.judge(record.bytes, record.sideband);
+    model.slot_key[record.choice_slot] = installed;
+    key_choices.push_back(record);
+    return expected;
+  endfunction
+
   function automatic void take_verdict(input logic [63:0] verdict);
     int handle;
     packet_record record;
@@ -326,6 +360,8 @@ module tilcara_tb;
     advance_steps(record);
     if (record.framing) begin
       expected = model.framing_verdict(16'(handle));
+    end else if (record.key_choice) begin
+      expected = judge_key_choice(record, verdict);
     end else begin
       expected = model.judge(record.bytes, record.sideband);
     end
@@ -970,25 +1006,25 @@ module tilcara_tb;
 
     // Resets, started away from the clock edges
     task automatic core_reset_pulse(input real length_ns);
-      rst_n = 1'b0;
+      rst_n_next = 1'b0;
       #(length_ns);
-      rst_n = 1'b1;
+      rst_n_next = 1'b1;
       core_release_time = $realtime;
       core_release_cycle = cycle;
     endtask
 
     task automatic reg_reset_pulse(input real length_ns);
-      reg_rst_n = 1'b0;
+      reg_rst_n_next = 1'b0;
       #(length_ns);
-      reg_rst_n = 1'b1;
+      reg_rst_n_next = 1'b1;
     endtask
 
     task automatic both_reset_pulse(input real length_ns);
-      rst_n = 1'b0;
-      reg_rst_n = 1'b0;
+      rst_n_next = 1'b0;
+      reg_rst_n_next = 1'b0;
       #(length_ns);
-      rst_n = 1'b1;
-      reg_rst_n = 1'b1;
+      rst_n_next = 1'b1;
+      reg_rst_n_next = 1'b1;
       core_release_time = $realtime;
       core_release_cycle = cycle;
     endtask
@@ -1043,12 +1079,19 @@ module tilcara_tb;
         end
       join_none
 
-      // both resets from the start, released apart
+      // both resets from the start, released apart, the register port's first unless asked otherwise
       #(100.0);
-      reg_rst_n = 1'b1;
-      #(7.3);
-      rst_n = 1'b1;
-      core_release_time = $realtime;
+      if ($test$plusargs("core_first")) begin
+        rst_n_next = 1'b1;
+        core_release_time = $realtime;
+        #(57.1);
+        reg_rst_n_next = 1'b1;
+      end else begin
+        reg_rst_n_next = 1'b1;
+        #(7.3);
+        rst_n_next = 1'b1;
+        core_release_time = $realtime;
+      end
       wait_ready("first reset");
       reg_expect(REG_ID);
       begin
@@ -1070,6 +1113,8 @@ module tilcara_tb;
         "reg_reset": test_reg_reset();
         "random": test_random(1'b0);
         "stress": test_random(1'b1);
+        "backpressure": test_backpressure();
+        "keys": test_keys();
         default: bench_error($sformatf("unknown test %s", test_name));
       endcase
 

@@ -356,6 +356,14 @@ package tilcara_tb_pkg;
     longint accept_cycle;
     string label;
 
+    // A token of a slot whose key is installed again while it is in flight, minted under one key
+    bit key_choice;
+    logic [3:0] choice_slot;
+    logic [127:0] old_key;
+    logic [127:0] new_key;
+    bit minted_new;
+    bit used_new;
+
     function new();
       framing = 1'b0;
       checked = 1'b0;
@@ -365,6 +373,9 @@ package tilcara_tb_pkg;
       switch_invariant = 1'b0;
       accept_cycle = 0;
       label = "";
+      key_choice = 1'b0;
+      minted_new = 1'b0;
+      used_new = 1'b0;
     endfunction
 
     function logic [15:0] handle();

@@ -1546,3 +1546,288 @@
       verdict_ready_percent = 100;
       header_gap_percent = 0;
     endtask
+
+    // Long holds of the verdict port in mid-traffic
+    task automatic test_backpressure();
+      quic_client clients [$];
+      quic_client client;
+      int holds [4];
+      longint taken_before;
+      longint ready_low;
+      int queued_beats;
+
+      configure(16'h0001, 32'd60000, 32'd3600, 8, 6);
+      for (int index = 0; index < 48; index++) begin
+        client = new_client(random.chance(30), random.chance(50));
+        give_token(client, 4'h0, 32'd60000 - 32'(random.below(3000)));
+        clients.push_back(client);
+      end
+      holds = '{300, 600, 1200, 2400};
+      $display("verdict port held for %0d to %0d cycles at a time in full-rate traffic", holds[0], holds[3]);
+
+      clear_counts();
+      for (int index = 0; index < 180; index++) begin
+        client = clients[random.below(clients.size())];
+        case (random.below(8))
+          0: void'(queue_unchecked(client.address, "unchecked packet around the holds"));
+          1, 2, 3: void'(queue_tokenless(client, "tokenless packet around the holds"));
+          default: void'(queue_token_packet(client, "token packet around the holds"));
+        endcase
+      end
+
+      foreach (holds[index]) begin
+        wait_cycles(random.between(100, 400));
+        verdict_hold = 1'b1;
+        repeat (2) @(posedge clk);
+        taken_before = verdicts_taken;
+        queued_beats = beat_queue.size();
+        ready_low = 0;
+        repeat (holds[index]) begin
+          @(posedge clk);
+          if (header_ready !== 1'b1) begin
+            ready_low++;
+          end
+        end
+        if (verdicts_taken != taken_before) begin
+          bench_error("verdicts were taken while the verdict port was held");
+        end
+        if (queued_beats == 0) begin
+          bench_error("bench: the traffic ended before a hold of the verdict port");
+        end
+        $display("hold of %0d cycles: %0d packets in the block at its end, header_ready low for %0d cycles",
+                 holds[index], outstanding.size(), ready_low);
+        if (holds[index] >= 1200 && ready_low < longint'(holds[index] / 2)) begin
+          bench_error($sformatf("the block kept taking packets through a hold of %0d cycles", holds[index]));
+        end
+        verdict_hold = 1'b0;
+      end
+      wait_idle("verdict port holds");
+      $display("verdict port holds, verdicts by reason:%s", count_text());
+      check_registers("after the holds");
+
+      $display("register requests raised and dropped inside each reset");
+      for (int kind = 0; kind < 3; kind++) begin
+        drop_in_reset(kind);
+      end
+    endtask
+
+    // A write to TIME raised four reg_clk cycles into a reset and dropped three cycles later,
+    // before the reset ends. It gets no acknowledge, and the core never sees it.
+    task automatic drop_in_reset(input int kind);
+      logic [31:0] old_time;
+      int ack_edges;
+      old_time = model.read_register(REG_TIME);
+      between_edges();
+      fork
+        case (kind)
+          0: reg_reset_pulse(100.0);
+          1: core_reset_pulse(100.0);
+          default: both_reset_pulse(100.0);
+        endcase
+        begin
+          repeat (4) @(posedge reg_clk);
+          reg_write_next <= 1'b1;
+          reg_addr_next <= REG_TIME;
+          reg_write_data_next <= old_time ^ 32'h0bad_f00d;
+          reg_req_next <= 1'b1;
+          repeat (3) @(posedge reg_clk);
+          reg_req_next <= 1'b0;
+        end
+      join
+      ack_edges = 0;
+      repeat (40) begin
+        @(posedge reg_clk);
+        if (reg_ack === 1'b1) begin
+          ack_edges++;
+        end
+      end
+      if (ack_edges != 0) begin
+        bench_error($sformatf("reg_ack high for %0d cycles after a request dropped inside reset kind %0d", ack_edges,
+                              kind));
+      end
+      if (kind != 0) begin
+        after_core_reset($sformatf("request dropped inside reset kind %0d", kind));
+      end
+      reg_expect(REG_TIME);
+    endtask
+
+    function automatic byte_array token_with_spare(input quic_client client, input logic [127:0] key,
+                                                   input logic [3:0] slot, input logic [31:0] issue_time,
+                                                   input logic [15:0] spare);
+      byte_array token;
+      logic [63:0] head;
+      logic [127:0] tag;
+      head = {TOKEN_FORMAT, 4'h0, slot, issue_time, spare};
+      tag = token_tag(key, client.address, client.port, head, client.retry_dcid);
+      token = new[24];
+      for (int index = 0; index < 8; index++) begin
+        token[index] = head[63 - 8 * index -: 8];
+      end
+      for (int index = 0; index < 16; index++) begin
+        token[8 + index] = tag[127 - 8 * index -: 8];
+      end
+      return token;
+    endfunction
+
+    // A client with its own prefix and a token of slot 0 under the given key
+    function automatic packet_record queue_keyed_token(input logic [127:0] key, input string label,
+                                                       input logic [3:0] intent = NO_INTENT);
+      quic_client client;
+      client = fresh_client(random.chance(40), random.chance(50));
+      client.take_retry(key, 4'h0, 32'd30000 - 32'(random.below(50)));
+      return queue_token_packet(client, label, intent);
+    endfunction
+
+    // Key installs that meet token checks and each other, and the spare token bytes
+    task automatic test_keys();
+      quic_client client;
+      packet_record record;
+      byte_array token;
+      logic [15:0] spares [4];
+      logic [127:0] old_key;
+      logic [127:0] new_key;
+      logic [31:0] valid;
+      longint last_old;
+      longint first_new;
+      int old_count;
+      int new_count;
+      logic [3:0] first_slot;
+      logic [3:0] second_slot;
+      longint first_ack;
+      longint second_request;
+      int ignored;
+      int performed;
+
+      configure(16'h0001, 32'd30000, 32'd5000, 8, 8);
+
+      $display("tokens with bytes 6 and 7 set, under the tag, then with one of them changed");
+      clear_counts();
+      spares = '{16'hffff, 16'h8000, 16'h0001, 16'h5aa5};
+      foreach (spares[index]) begin
+        client = fresh_client(index % 2 == 1, index >= 2);
+        token = token_with_spare(client, slot_key[0], 4'h0, 32'd29990, spares[index]);
+        void'(queue_with_token(client, token, 1'b1, $sformatf("bytes 6 and 7 of %04h", spares[index]),
+                               REASON_TOKEN_NEW));
+        token[6 + index % 2] = token[6 + index % 2] ^ 8'(1 << random.below(8));
+        void'(queue_with_token(client, token, 1'b1, $sformatf("byte %0d changed after the tag", 6 + index % 2),
+                               REASON_TAG));
+      end
+      wait_idle("spare token bytes");
+      $display("spare token bytes, verdicts by reason:%s", count_text());
+      if (reason_count[REASON_TOKEN_NEW] != 4 || reason_count[REASON_TAG] != 4) begin
+        bench_error("spare token bytes: expected four new tokens and four tag failures");
+      end
+
+      // Tokens under the old and the new key alternate, so whichever key a check uses, half of
+      // them fail the tag. The install waits for the check in progress and holds the rest back.
+      $display("KEY_INSTALL of slot 0 during its token checks");
+      old_key = slot_key[0];
+      new_key = random.next128();
+      for (int index = 0; index < 48; index++) begin
+        record = queue_keyed_token(index % 2 == 1 ? new_key : old_key,
+                                   index % 2 == 1 ? "token under the new key, around the install"
+                                                  : "token under the old key, around the install");
+        record.key_choice = 1'b1;
+        record.choice_slot = 4'h0;
+        record.old_key = old_key;
+        record.new_key = new_key;
+        record.minted_new = index % 2 == 1;
+      end
+      wait_cycles(200);
+      for (int word = 0; word < 4; word++) begin
+        reg_set(8'(REG_KEY_DATA0 + word), new_key[127 - 32 * word -: 32]);
+      end
+      install_request_cycle = cycle;
+      reg_set(REG_KEY_INSTALL, 32'h0);
+      slot_key[0] = new_key;
+      wait_status_clear(3, "key install");
+      void'(queue_keyed_token(new_key, "token under the new key, after the install", REASON_TOKEN_NEW));
+      void'(queue_keyed_token(old_key, "token under the old key, after the install", REASON_TAG));
+      wait_idle("install during token checks");
+
+      old_count = 0;
+      new_count = 0;
+      last_old = 0;
+      first_new = cycle;
+      foreach (key_choices[index]) begin
+        if (key_choices[index].used_new) begin
+          new_count++;
+          first_new = key_choices[index].accept_cycle < first_new ? key_choices[index].accept_cycle : first_new;
+        end else begin
+          old_count++;
+          last_old = key_choices[index].accept_cycle > last_old ? key_choices[index].accept_cycle : last_old;
+        end
+      end
+      $display("token checks around the install: %0d under the old key, %0d under the new key", old_count,
+               new_count);
+      if (old_count + new_count != 48) begin
+        bench_error($sformatf("bench: %0d of 48 tokens around the install were judged", old_count + new_count));
+      end
+      if (old_count == 0 || new_count == 0) begin
+        bench_error("bench: the install did not fall among the token checks");
+      end
+      if (last_old > first_new) begin
+        bench_error($sformatf("a token accepted at cycle %0d used the old key after one accepted at cycle %0d used the new",
+                              last_old, first_new));
+      end
+      check_registers("after the install during token checks");
+
+      // The second write comes one transfer after the first, which is inside the install when it
+      // waited long enough for a token check.
+      $display("a second KEY_INSTALL right after the first, with and without token checks in progress");
+      ignored = 0;
+      performed = 0;
+      for (int pair = 0; pair < 7; pair++) begin
+        first_slot = 4'(2 + 2 * pair);
+        second_slot = first_slot + 4'h1;
+        new_key = random.next128();
+        if (pair >= 2) begin
+          for (int index = 0; index < 10; index++) begin
+            void'(queue_keyed_token(slot_key[0], "token during two installs", REASON_TOKEN_NEW));
+          end
+          wait_cycles(100 + 37 * pair);
+        end
+        for (int word = 0; word < 4; word++) begin
+          reg_set(8'(REG_KEY_DATA0 + word), new_key[127 - 32 * word -: 32]);
+        end
+        reg_set(REG_KEY_INSTALL, {28'h0, first_slot});
+        first_ack = transfer_ack_cycle;
+        slot_key[first_slot] = new_key;
+        reg_write_plain(REG_KEY_INSTALL, {28'h0, second_slot});
+        second_request = transfer_request_cycle;
+        wait_status_clear(3, "key install");
+        reg_get(REG_KEY_VALID, valid);
+        if (valid[first_slot] !== 1'b1) begin
+          bench_error($sformatf("KEY_VALID %08h: the install of slot %0d did not end", valid, first_slot));
+        end
+        if (valid[second_slot] === 1'b1) begin
+          performed++;
+          model.write_register(REG_KEY_INSTALL, {28'h0, second_slot});
+          slot_key[second_slot] = new_key;
+        end else begin
+          ignored++;
+          if (second_request > first_ack + 117) begin
+            bench_error($sformatf("KEY_INSTALL of slot %0d ignored %0d cycles after the previous one was acknowledged",
+                                  second_slot, second_request - first_ack));
+          end
+        end
+        reg_expect(REG_KEY_VALID);
+
+        // a token under each slot: EPOCH under the right key, KEY in an empty slot
+        wait_idle("two installs");
+        client = fresh_client(1'b0, pair % 2 == 1);
+        void'(queue_with_token(client, token_with(client, new_key, first_slot, 32'd29990), 1'b1,
+                               $sformatf("token under the installed key of slot %0d", first_slot), REASON_EPOCH));
+        client = fresh_client(1'b1, pair % 2 == 0);
+        void'(queue_with_token(client, token_with(client, new_key, second_slot, 32'd29990), 1'b1,
+                               $sformatf("token under the key of slot %0d, if it was installed", second_slot),
+                               valid[second_slot] === 1'b1 ? REASON_EPOCH : REASON_KEY));
+        wait_idle("tokens of two installs");
+      end
+      $display("second KEY_INSTALL writes: %0d ignored while an install was busy, %0d performed after it", ignored,
+               performed);
+      if (ignored == 0 || performed == 0) begin
+        bench_error("bench: the second KEY_INSTALL writes did not meet both a busy and an idle key store");
+      end
+      check_registers("after the paired installs");
+    endtask
