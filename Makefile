@@ -4,6 +4,7 @@
 include tools/tools.mk
 include tools/sim.mk
 include tools/xsim.mk
+include eco/b0.mk
 
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
@@ -21,7 +22,7 @@ PLACED_DEF := $(BUILD)/placed.def
 EARLY_CONFIG ?= signoff/tilcara.toml
 
 .PHONY: synth floorplan place report equivalence early check-floorplan picture ci-flow clean-flow FORCE units function model ci signoff \
-	cts route final gds full check-utilization check-vt-share check-clock-tree check-ir-b0 picture-final doc-picture views paths
+	cts route final gds full check-utilization check-vt-share check-clock-tree picture-final doc-picture views paths
 
 # A stage is redone when the content of its inputs changes, not their dates:
 # each stamp holds the sums of the inputs and is rewritten only when they differ.
@@ -167,19 +168,79 @@ $(PATHS)/paths_%.txt: $(STAMPS)/paths
 $(PATHS)/tables.rst: flow/worst_paths.py $(foreach report,$(PATH_REPORTS),$(PATHS)/paths_$(report).txt)
 	@python3 flow/worst_paths.py $(filter %.txt,$^) > $@.new && mv $@.new $@
 
-# hand-off views: an abstract LEF, a Liberty model at each corner and the SDC,
-# each corner in a session of its own
+# Hand-off views of a revision, in its own views folder: the routed database,
+# DEF, netlist and GDS, the SPEF and a Liberty model at SS, TT and FF, the
+# abstract LEF and the SDC of each mode. Each model is written in a session
+# of its own. ASAP7 has one set of extraction rules, so the final SPEF serves
+# every corner.
 VIEW_CORNERS := slow typical fast
-VIEWS := $(BUILD)/views
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tilcara_$(corner).lib)
+VIEW_MODES := func shift
+VIEW_COPIES := tilcara.def tilcara.v tilcara.gds
+A0_PERIOD := 1250
+B0_PERIOD := 1200
+B0_BUILD ?= build/b0
 
-$(STAMPS)/views: flow/views.tcl $(SETTINGS) $(SDC) $(FINAL)/tilcara.def FORCE
-	$(content_stamp)
-$(VIEWS)/tilcara_%.lib: $(STAMPS)/views
-	@mkdir -p $(LOGS)
-	@FLOW_CORNER=$* $(call PNR_VIEWS_STAGE,flow/views.tcl) > $(LOGS)/views_$*.log 2>&1 || \
-	{ tail -25 $(LOGS)/views_$*.log; exit 1; }
-$(VIEWS)/tilcara.lef $(VIEWS)/tilcara.sdc: $(VIEWS)/tilcara_slow.lib ;
+# one corner or mode of a revision's views: build folder, period (ps)
+define view_session
+	@mkdir -p $(1)/logs
+	@FLOW_BUILD=$(1) FLOW_PERIOD=$(2) FLOW_VIEW=$* $(call PNR_VIEWS_STAGE,flow/views.tcl) > $(1)/logs/views_$*.log 2>&1 || \
+	{ tail -25 $(1)/logs/views_$*.log; exit 1; }
+endef
+
+# views of one revision: build folder, period (ps)
+define revision_views
+$(1)/stamps/views: flow/views.tcl $$(SETTINGS) $$(SDC) $(1)/final.odb $(1)/final/tilcara.def $(1)/final/tilcara.spef FORCE
+	$$(content_stamp)
+
+$(1)/views/tilcara_%.lib: $(1)/stamps/views
+	$$(call view_session,$(1),$(2))
+$(1)/views/tilcara_%.sdc: $(1)/stamps/views
+	$$(call view_session,$(1),$(2))
+$(1)/views/tilcara.lef: $(1)/views/tilcara_slow.lib ;
+
+$(addprefix $(1)/views/,$(VIEW_COPIES)): $(1)/views/%: $(1)/final/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(foreach corner,$(VIEW_CORNERS),$(1)/views/tilcara_$(corner).spef): $(1)/final/tilcara.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(1)/views/tilcara.odb: $(1)/final/tilcara.def
+	@mkdir -p $$(@D)
+	cp $(1)/final.odb $$@
+endef
+
+# every view file of a revision's folder
+revision_view_files = $(addprefix $(1)/views/,tilcara.odb $(VIEW_COPIES) tilcara.lef \
+	$(foreach corner,$(VIEW_CORNERS),tilcara_$(corner).lib tilcara_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),tilcara_$(mode).sdc))
+
+$(eval $(call revision_views,$(BUILD),$(A0_PERIOD)))
+$(eval $(call revision_views,$(B0_BUILD),$(B0_PERIOD)))
+$(BUILD)/final.odb: $(FINAL)/tilcara.def ;
+
+.PHONY: views-b0 check-models check-models-b0 reset-xcheck-b0 scan-shift-b0
+views: $(call revision_view_files,$(BUILD))
+views-b0: $(call revision_view_files,$(B0_BUILD))
+
+# The Liberty models at SS and FF against the block's own timing at the same
+# corner: the block in a session of its own, then the model in a wrapper.
+MODEL_CHECK_CORNERS := slow fast
+
+# model check of a revision: build folder, period (ps)
+define model_check
+	@mkdir -p $(1)/logs
+	@status=0; for corner in $(MODEL_CHECK_CORNERS); do \
+	  export FLOW_BUILD=$(1) FLOW_PERIOD=$(2) FLOW_CORNER=$$corner; \
+	  MODEL_CHECK_STEP=block openroad -no_splash -exit signoff/scripts/model_check.tcl > $(1)/logs/model_check_block_$$corner.log 2>&1 && \
+	  MODEL_CHECK_STEP=model sta -no_splash -exit signoff/scripts/model_check.tcl > $(1)/logs/model_check_$$corner.log 2>&1 || status=1; \
+	  grep -hs '^model_check' $(1)/logs/model_check_block_$$corner.log $(1)/logs/model_check_$$corner.log; \
+	done; exit $$status
+endef
+
+check-models: $(foreach corner,$(MODEL_CHECK_CORNERS),$(BUILD)/views/tilcara_$(corner).lib)
+	$(call model_check,$(BUILD),$(A0_PERIOD))
+check-models-b0: $(foreach corner,$(MODEL_CHECK_CORNERS),$(B0_BUILD)/views/tilcara_$(corner).lib)
+	$(call model_check,$(B0_BUILD),$(B0_PERIOD))
 
 # GDS, merged by KLayout from the final DEF and the cells' layouts
 gds: $(FINAL)/tilcara.gds
@@ -299,23 +360,27 @@ check-clock-tree: $(FINAL)/tilcara.def
 	@FLOW_BUILD=$(BUILD) openroad -no_splash -exit signoff/scripts/clock_tree.tcl > $(LOGS)/clock_tree.log 2>&1; \
 	status=$$?; grep -v '^\[' $(LOGS)/clock_tree.log | tail -25; exit $$status
 
-# B0's IR drop takes its activity from the sign-off run's workload
-SIGNOFF_OUT := build/signoff/tilcara
-check-ir-b0:
-	python3 signoff/scripts/ir_b0.py $(SIGNOFF_OUT)/activity/activity.tcl --def $(FINAL)/tilcara.def \
-		--spef $(FINAL)/tilcara.spef --out $(BUILD)/ir_b0
+# the reset and scan scripts on B0's netlist, each in a folder of its own
+reset-xcheck-b0: $(B0_FINAL)/tilcara.v
+	@$(MAKE) --no-print-directory reset-xcheck-final XSIM_FINAL_NETLIST=$(B0_FINAL)/tilcara.v XSIM_BUILD=build/scripts-b0
+scan-shift-b0: $(B0_FINAL)/tilcara.v
+	@$(MAKE) --no-print-directory scan-shift-final XSIM_FINAL_NETLIST=$(B0_FINAL)/tilcara.v XSIM_BUILD=build/scripts-b0
 
-OWN_CHECKS := check-utilization check-vt-share check-clock-tree
+OWN_CHECKS := check-utilization check-vt-share check-clock-tree check-models \
+	b0-equivalence check-floorplan-b0 check-vt-share-b0 check-models-b0 reset-xcheck-b0 scan-shift-b0
 
-# the whole sign-off: the layout to GDS, the reset and scan scripts on every
-# netlist, the project's own checks, the sign-off command on every check, and
-# B0's IR drop; every step runs, and any failure fails the target
+# The whole sign-off: A0 to GDS with its views, B0 through its ECO rounds
+# with its views, the reset and scan scripts on every netlist, the
+# project's own checks, and the sign-off command on both revisions. Every
+# step runs, and any failure fails the target.
 SIGNOFF_FLAGS ?=
-signoff: full reset-xcheck scan-shift reset-xcheck-final scan-shift-final
+SIGNOFF_OUT := build/signoff/tilcara
+SIGNOFF_OUT_B0 := build/signoff/tilcara_b0
+signoff: full b0 views-b0 reset-xcheck scan-shift reset-xcheck-final scan-shift-final
 	@status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	signoff run signoff/tilcara.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-ir-b0 || status=1; \
+	signoff run signoff/tilcara_b0.toml --out $(SIGNOFF_OUT_B0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # the CI run: every step, then the count of passed and failed steps

@@ -1,7 +1,158 @@
 Integration notes
 =================
 
-Tilcara-QIV is one flat hardened block. The chip carries twelve copies between the ingress classifier and the egress scheduler. This page lists what the neighbours of a copy must do for its verdicts to be right. Ports, registers and resets are specified in the interface document.
+Tilcara-QIV is one flat hardened block. The chip carries twelve copies between the ingress classifier and the egress scheduler. This page gives the views that the chip is built from, and what the neighbours of a copy must do for its verdicts to be right. Ports, registers and resets are specified in the interface document.
+
+Revisions
+---------
+
+Two revisions are handed off. B0 is made from A0's routed database by timing ECO rounds alone, with the same RTL and outline, and is timed at a shorter core period. The register port and scan shift run at 10 ns in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - core clock
+     - ``clk`` period
+     - made by
+     - views, written by
+   * - A0
+     - 800 MHz
+     - 1.25 ns
+     - the layout flow
+     - ``build/flow/views/``, ``make views``
+   * - B0
+     - 833 MHz
+     - 1.2 ns
+     - timing ECO rounds on A0's routed database
+     - ``build/b0/views/``, ``make views-b0``
+
+Hand-off views
+--------------
+
+Each revision's views folder holds the same files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tilcara.gds``
+     - the layout, merged with the cells' layouts
+   * - ``tilcara.def``
+     - the routed and filled layout, as signed off
+   * - ``tilcara.odb``
+     - the routed database, in the layout tool's own format (open tools read the DEF instead)
+   * - ``tilcara.v``
+     - the routed netlist, without fill and tap cells
+   * - ``tilcara_slow.spef``, ``tilcara_typical.spef``, ``tilcara_fast.spef``
+     - parasitics for SS, TT and FF
+   * - ``tilcara.lef``
+     - the abstract: outline, pins and blockages
+   * - ``tilcara_slow.lib``, ``tilcara_typical.lib``, ``tilcara_fast.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``tilcara_func.sdc``, ``tilcara_shift.sdc``
+     - the block's constraints in the functional and the scan shift mode
+
+The three SPEF files are the same file. ASAP7 has one set of extraction rules, so the wires have the same resistance and capacitance at every corner, and only the cells' Liberty changes.
+
+The SDC files are written by the timer from the constraints that the block was signed off with, after it has read them. They carry every number (periods, port delays, loads, derates and exceptions) and source no other file. The port delays count from a register inside the block (``-reference_pin``), so the files time the block alone, from its netlist and SPEF, as sign-off does. The functional SDC is at the revision's period.
+
+Timing models
+-------------
+
+Each model is written in a session with its own corner alone. With several corners loaded, a fast model took the slow corner's clock-to-output, which hides hold misses at the top. The models come from the functional SDC at the revision's period, but without its driving cell on the inputs, because a driving cell on the clock port would be counted into every arc, and the top times its own drivers.
+
+Setup, hold and clock-to-output arcs count from the block's clock pins, with the clock tree inside the block included. The tree itself is given as clock tree path arcs from ``clk`` and ``reg_clk``. Time the models with propagated clocks, because with ideal clocks OpenSTA moved every setup, hold and clock-to-output time by the clock tree path (0.21 to 0.32 ns at SS).
+
+The setup and hold times already carry the block's 5% on-chip variation. The clock-to-output and clock tree delays carry none, so the top's own derate applies to them as to its own cells. The clock uncertainty is not in the models, and the top adds its own.
+
+The models leave out the block's timing exceptions. The exceptions with ``-to`` or ``-through``, which the tool warns of, are the bounds and unchecked hold of the crossings between ``clk`` and ``reg_clk``. Those paths lie inside the block, so no arc of the model changes. The bound on the two reset inputs is left out too, and there the model is looser than the block. Its reset arcs are plain setup checks against each clock's period, with the tree counted, while the block bounds every path from ``rst_n`` and ``reg_rst_n`` by one core period, counted without the tree. At SS on A0 the block's bound lets a reset arrive 1.18 to 1.20 ns after the clock edge, and the model allows 1.23 to 1.47 ns, and 10 ns from ``reg_rst_n`` to the ``reg_clk`` registers. The chip must therefore bound each reset's path to the block's pins itself, by one core period of the revision without the clock tree, as the block does. The block's own part of that path is under 40 ps at SS.
+
+``make check-models`` and ``make check-models-b0`` compare the SS and FF models with the block's own timing at the same corner. The block is timed from its DEF and SPEF, in a session of its own a corner, and the model in a wrapper, both by OpenSTA. The check takes setup and hold at inputs of every port group (header, ``verdict_ready``, meter, register port and scan), and the early and late clock-to-output at outputs of every group, each for a rising and a falling edge, 112 figures a corner. It fails on a model line that it cannot read, on a port without a pin in the model, on a missing arc and on any figure outside the tolerance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model against the block
+     - tolerance
+   * - tighter
+     - 5 ps or 2.5%, whichever is larger
+   * - looser
+     - 2 ps or 1%, whichever is larger
+
+A looser model hides misses at the top, so it gets the smaller allowance. Measured on A0, the models were at most 0.3 ps looser than the block, and at most 2.0 ps tighter except at the falling edge of two single-bit inputs: the setup time of ``header_valid`` (3.5 ps at SS, 2.0 ps at FF) and the hold time of ``verdict_ready`` (4.6 ps at SS, 2.2 ps at FF). The reset inputs are not compared, for the reason given above. A model written at the wrong corner fails by far: the SS model against the FF timing put 108 of 112 figures outside. On the same layout, the models written at 1.25 and 1.2 ns were identical, since no arc depends on the period, so B0's models differ from A0's only by what the ECO rounds changed.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional mode
+     - scan shift
+     - insertion delay at SS, TT and FF
+   * - ``clk``
+     - 1.25 ns (A0), 1.2 ns (B0)
+     - 10 ns
+     - **Placeholder.** The figures come from each revision's sign-off run record (A0 sign-off, and B0's, which is not yet run).
+   * - ``reg_clk``
+     - 10 ns
+     - 10 ns
+     - **Placeholder**, as for ``clk``.
+
+The two clocks are asynchronous to each other. Every crossing is synchronized inside the block. The block's SDC adds 30 ps of setup and 8 ps of hold uncertainty and 5% of on-chip variation, and puts a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load on every port.
+
+A port budget is the share of the mode's period that the block leaves to the chip. An input's driver and wire may take that much, and so may an output's wire with the receiving register's setup. Shares count from the mean clock arrival at the block's registers, so the chip must clock its neighbouring registers at that arrival. The minimum delay is 0 everywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - inputs
+     - outputs
+     - clock
+     - input share
+     - output share
+   * - header stream
+     - ``header_valid``, ``header_data``, ``header_last``, ``header_sideband``
+     - ``header_ready``
+     - ``clk``
+     - 40%
+     - 40%
+   * - verdict port
+     - ``verdict_ready``
+     - ``verdict_valid``, ``verdict_data``
+     - ``clk``
+     - 50%
+     - 50%
+   * - meter pass-through
+     - ``meter_in``
+     - ``meter_out``
+     - ``clk``
+     - 45%
+     - 45%
+   * - register port
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_write_data``
+     - ``reg_ack``, ``reg_read_data``
+     - ``reg_clk``
+     - 45%
+     - 45%
+   * - scan chains 0 to 14
+     - ``scan_in[14:0]``
+     - ``scan_out[14:0]``
+     - ``clk``
+     - 40%
+     - 50%
+   * - scan chain 15
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - ``reg_clk``
+     - 40%
+     - 50%
+
+At 1.25 ns, for example, the header inputs may arrive 500 ps after the mean clock arrival. The resets ``rst_n`` and ``reg_rst_n`` are asynchronous. The block bounds each path from them by one core period and does not check their hold. ``scan_en`` and ``test_mode`` are held by case analysis, low in the functional mode and high in scan shift.
 
 Ingress classifier
 ------------------
@@ -38,9 +189,21 @@ For every later advance from epoch ``E``, software first installs a fresh key of
 Clocks, resets and test
 -----------------------
 
-``clk`` and ``reg_clk`` are independent. Both must run while either reset is asserted, and each reset must be held for at least 40 ns. In scan shift, ``test_mode`` and ``scan_en`` are high and both clocks run at 10 ns. The 16 chains start at ``scan_in[i]`` and end at ``scan_out[i]``. ASAP7's scan flop has only an inverted output, so the data inverts along a chain.
+``clk`` and ``reg_clk`` are independent. Both must run while either reset is asserted, and each reset must be held for at least 40 ns. Both resets are synchronized into both clock domains, on assertion as well as release, so a reset never changes ``header_ready``, ``verdict_valid`` or ``reg_ack`` between the neighbours' clock edges. ``rst_n`` alone resets the core: ``header_ready`` and ``verdict_valid`` fall within three ``clk`` cycles, the packets in flight are lost without verdicts, and ``header_ready`` rises again only after the memories are cleared (about 260 cycles). ``meter_out`` keeps following ``meter_in`` throughout. ``reg_rst_n`` alone resets the register port's front end, and packet traffic continues.
 
-Physical
---------
+In scan shift, ``test_mode`` and ``scan_en`` are high and both clocks run at 10 ns. The 16 chains start at ``scan_in[i]`` and end at ``scan_out[i]``. ASAP7's scan flop has only an inverted output, so the data inverts along a chain.
 
-The block's supply pins are on M9, and it uses M1 to M7 for signals. The chip must feed each rail at its bumps, one every 50 um, as the IR-drop analysis assumes. That analysis puts the VSS bumps 25 um from the VDD ones in both axes and centres the pattern on the die (see the specification's power grid section). Its worst point, 1.25% at B0, lies under the south-west rate buckets, 31 um from the nearest VSS bump, so a bump map that leaves a macro block farther from either rail needs the analysis again. The block holds the whole 2% static drop budget at its flat level, so the chip's own grid above it must add no drop of its own at the block's pins, or the budget must be shared out again.
+Power and supply
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - power on the workload
+   * - A0
+     - **Placeholder.** The figure comes from the A0 sign-off run record.
+   * - B0
+     - **Placeholder.** The figure comes from B0's sign-off run record, which is not yet run.
+
+The block's supply pins are on M9, and it uses M1 to M7 for signals. The chip must feed each rail at its bumps, one every 50 um, as the IR-drop analysis assumes. That analysis puts the VSS bumps 25 um from the VDD ones in both axes and centres the pattern on the die (see the specification's power grid section). The feed points are listed in ``signoff/tilcara.sources.toml``, which ``signoff/scripts/bump_sources.py`` writes from the final DEF: the points where each rail's M9 straps cross a 16 um pad at each bump. The worst point, 1.25% at B0, lies under the south-west rate buckets, 31 um from the nearest VSS bump, so a bump map that leaves a macro block farther from either rail needs the analysis again. The block holds the whole 2% static drop budget at its flat level, so the chip's own grid above it must add no drop of its own at the block's pins, or the budget must be shared out again.

@@ -11,8 +11,8 @@ import klayout.db as db
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 TECH_LEF = os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")
-CELL_LEF = os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_L_1x_220121a.lef")
-CELL_GDS = os.path.join(PLATFORM, "gds", "asap7sc7p5t_28_L_220121a.gds")
+CELL_LEF = os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_{}_1x_220121a.lef")
+CELL_GDS = os.path.join(PLATFORM, "gds", "asap7sc7p5t_28_{}_220121a.gds")
 MACROS = ("fakeram7_64x256", "fakeram_256x64", "fakeram_256x128")
 LAYER_MAP = os.path.join(PLATFORM, "KLayout", "asap7.lyt")
 
@@ -32,7 +32,7 @@ def macro_gds(name):
     return found[0] if found else None
 
 
-def read_def(def_file):
+def read_def(def_file, flavours):
     technology = db.Technology()
     technology.load(LAYER_MAP)
     options = technology.load_layout_options
@@ -40,13 +40,15 @@ def read_def(def_file):
     # The technology file names its LEF relative to the DEF's folder, which
     # loses the vias of a DEF streamed from elsewhere, so every LEF is named
     # here in full.
-    config.lef_files = [TECH_LEF, CELL_LEF] + [os.path.join(PLATFORM, "lef", f"{name}.lef") for name in MACROS]
+    config.lef_files = [TECH_LEF] + [CELL_LEF.format(flavour) for flavour in flavours] + \
+        [os.path.join(PLATFORM, "lef", f"{name}.lef") for name in MACROS]
     config.read_lef_with_def = False
     config.produce_placement_blockages = False
     config.produce_regions = False
     # Cells take their layout from the GDS files alone, never from LEF.
     config.macro_resolution_mode = 2
-    config.macro_layout_files = [CELL_GDS] + [path for path in map(macro_gds, MACROS) if path]
+    config.macro_layout_files = [CELL_GDS.format(flavour) for flavour in flavours] + \
+        [path for path in map(macro_gds, MACROS) if path]
     layout = db.Layout()
     layout.read(def_file, options)
     return layout
@@ -80,9 +82,10 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("gds_file")
     parser.add_argument("--top", default="tilcara")
+    parser.add_argument("--flavours", default="L", help="Vt flavours of the cells, as L,SL")
     args = parser.parse_args()
 
-    layout = read_def(args.def_file)
+    layout = read_def(args.def_file, args.flavours.split(","))
     top = layout.cell(args.top)
     if top is None:
         sys.exit(f"gds: the DEF holds no cell {args.top}")

@@ -284,3 +284,119 @@ proc stage_summary {stage} {
     puts $summary [format "cell_area_um2 %.1f" $cell_area]
     close $summary
 }
+
+# B0 timing ECO
+# The rounds read A0 from $build and write under $b0_build, each round in a
+# folder of its own.
+set b0_build build/b0
+if {[info exists ::env(FLOW_B0_BUILD)]} {
+    set b0_build $::env(FLOW_B0_BUILD)
+}
+set b0_scenes {slow fast typical}
+set b0_corner_tags {slow SS fast FF typical TT}
+
+# An end fails below these slacks. The hold margin covers the 0.6 ps by which
+# sign-off read A0's hold at FF below the flow's figure.
+set b0_setup_margin 0
+set b0_hold_margin 2
+
+# Swaps go from LVT to SLVT only. RVT is slower than LVT and is not read.
+# The filler placer fills beside SLVT cells only with SLVT fillers.
+set b0_vt_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+set b0_filler_cells [concat $filler_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL]
+set b0_vt_libraries {SIMPLE_SLVT_@_nldm_211120.lib.gz INVBUF_SLVT_@_nldm_220122.lib.gz
+                     AO_SLVT_@_nldm_211120.lib.gz OA_SLVT_@_nldm_211120.lib.gz SEQ_SLVT_@_nldm_220123.lib}
+
+# Timing as sign-off sees it: the functional mode at the B0 period and the
+# shift mode, each at SS, FF and TT, with both Vt flavours read at each
+# corner. Parasitics come before the constraints, so that the port budgets
+# count from the routed tree.
+proc b0_timing {spef} {
+    uplevel #0 {set clock_tree_built 1}
+    set_mode func
+    define_corners {*}$::b0_scenes
+    foreach scene $::b0_scenes {
+        set tag [dict get $::b0_corner_tags $scene]
+        set files [set ::${scene}_libraries]
+        foreach library $::b0_vt_libraries {
+            lappend files $::platform/lib/NLDM/asap7sc7p5t_[string map [list @ $tag] $library]
+        }
+        foreach file $files {
+            read_liberty -corner $scene $file
+        }
+        set ::b0_files($scene) $files
+    }
+    set_mode shift
+    foreach scene $::b0_scenes {
+        define_scene shift_$scene -mode shift -liberty $::b0_files($scene)
+    }
+    b0_parasitics $spef
+
+    # The shift SDC sets clk_period for itself, so it is read after the
+    # functional one, and the B0 period is put back.
+    set period $::clk_period
+    set_mode func
+    uplevel #0 {read_sdc constraints/tilcara_func.sdc}
+    set_mode shift
+    uplevel #0 {read_sdc constraints/tilcara_shift.sdc}
+    set ::clk_period $period
+    set_mode func
+    source $::platform/setRC.tcl
+    set_wire_rc -signal -layer M4
+    set_dont_use $::layout_dont_use
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc b0_parasitics {spef} {
+    foreach scene $::b0_scenes {
+        read_spef -corner $scene $spef
+        read_spef -corner shift_$scene $spef
+    }
+}
+
+# Placed cells by name, with master and place; macros, taps and fill left out.
+proc b0_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+            continue
+        }
+        dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
+    }
+    return $cells
+}
+
+# A cell's master without its Vt suffix
+proc b0_base {master} {
+    regsub {_ASAP7_75t_(L|SL|R)$} $master {} base
+    return $base
+}
+
+# Slack in both modes at each corner, one figure a line. Returns the
+# scenes that miss the setup margin and those that miss the hold margin.
+proc b0_figures {file label} {
+    set setup_failing {}
+    set hold_failing {}
+    foreach mode {func shift} {
+        foreach scene $::b0_scenes {
+            set name [expr {$mode eq "func" ? $scene : "shift_$scene"}]
+            set setup [worst_slack -max -scene $name]
+            set hold [worst_slack -min -scene $name]
+            puts $file [format "%s_setup_wns_%s_%s_ps %.1f" $label $mode $scene $setup]
+            puts $file [format "%s_setup_tns_%s_%s_ps %.1f" $label $mode $scene [total_negative_slack -max -scene $name]]
+            puts $file [format "%s_hold_wns_%s_%s_ps %.1f" $label $mode $scene $hold]
+            puts $file [format "%s_hold_tns_%s_%s_ps %.1f" $label $mode $scene [total_negative_slack -min -scene $name]]
+            if {$setup < $::b0_setup_margin} {
+                lappend setup_failing $name
+            }
+            if {$hold < $::b0_hold_margin} {
+                lappend hold_failing $name
+            }
+        }
+    }
+    puts $file "${label}_setup_failing \"$setup_failing\""
+    puts $file "${label}_hold_failing \"$hold_failing\""
+    flush $file
+    list $setup_failing $hold_failing
+}
