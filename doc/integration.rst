@@ -81,7 +81,7 @@ The models leave out the block's timing exceptions. The exceptions with ``-to`` 
    * - looser
      - 2 ps or 1%, whichever is larger
 
-A looser model hides misses at the top, so it gets the smaller allowance. Measured on A0, the models were at most 0.3 ps looser than the block, and at most 2.0 ps tighter except at the falling edge of two single-bit inputs: the setup time of ``header_valid`` (3.5 ps at SS, 2.0 ps at FF) and the hold time of ``verdict_ready`` (4.6 ps at SS, 2.2 ps at FF). The reset inputs are not compared, for the reason given above. A model written at the wrong corner fails by far: the SS model against the FF timing put 108 of 112 figures outside. On the same layout, the models written at 1.25 and 1.2 ns were identical, since no arc depends on the period, so B0's models differ from A0's only by what the ECO rounds changed.
+A looser model hides misses at the top, so it gets the smaller allowance. On the final layout of both revisions (run ``route21``), the models are at most 0.8 ps looser than the block at SS and 0.2 ps at FF. They are tighter by more than the tolerance on two single-bit inputs with many loads, so ``make check-models`` and ``check-models-b0`` fail on those five figures. At SS the hold time of ``header_last`` on its falling edge is 10.9 ps tighter, the setup times of ``header_valid`` (falling) and ``header_last`` (rising) 6.3 ps, and the hold time of ``header_valid`` (rising) 5.2 ps. At FF the hold time of ``header_last`` (falling) is 6.0 ps tighter. A tighter model leaves the chip less margin on those inputs but hides no miss. The cause has not been traced. The reset inputs are not compared, for the reason given above. A model written at the wrong corner fails by far: the SS model against the FF timing put 108 of 112 figures outside. On the same layout, the models written at 1.25 and 1.2 ns were identical, since no arc depends on the period, so B0's models differ from A0's only by what the ECO rounds changed.
 
 Clocks and port budgets
 -----------------------
@@ -96,11 +96,11 @@ Clocks and port budgets
    * - ``clk``
      - 1.25 ns (A0), 1.2 ns (B0)
      - 10 ns
-     - **Placeholder.** The figures come from each revision's sign-off run record (A0 sign-off, and B0's, which is not yet run).
+     - 324 ps, 238 ps and 189 ps, the mean arrival at the registers (sign-off run ``signoff3``; B0's tree is A0's)
    * - ``reg_clk``
      - 10 ns
      - 10 ns
-     - **Placeholder**, as for ``clk``.
+     - 93 ps, 66 ps and 50 ps (``signoff3``)
 
 The two clocks are asynchronous to each other. Every crossing is synchronized inside the block. The block's SDC adds 30 ps of setup and 8 ps of hold uncertainty and 5% of on-chip variation, and puts a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load on every port.
 

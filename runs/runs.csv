@@ -26,3 +26,6 @@ route19,2026-12-25,ecb7cfb,final,1.20,0.1035,0,0.0027,359 tracks on 354 edges,0,
 signoff1,2026-12-25,ddb53cd,sign-off,1.25,0.1436,0.000,0.0007,,0,28504.5,"whole sign-off run: FAIL on mutants, gatesim, record; 26 checks pass"
 route20,2026-12-26,539d1f9,final,1.20,0.0756,0,0.0046,499 tracks on 483 edges,0,28702.8,"M8 and M9 straps 2 um at 6 um; extracted; 1.25 ns WNS 0.1202; 65,647 cells; sign-off ir 0.84% VDD 1.11% VSS at the bumps (was 1.54% and 2.89%); slack and electrical pass"
 signoff2,2026-12-26,31a1377,sign-off,1.25,0.1254,0.000,0.0040,499 tracks on 483 edges,0,28702.8,"make signoff with --record on the layout of route20: SIGNOFF PASS, 28 checks pass, 6 not applicable; IR 1.11% (VSS) at the bumps; own checks pass"
+route21,2026-12-26,5be6b7b,final,1.20,0.1119,0,0.0096,334 tracks on 330 edges,0,28706.1,"signal wires estimated on M4 at placement and the tree; hold repaired again on extracted wires with a 5 ps margin (1,671 buffers, 415 resized); extracted; 1.25 ns WNS 0.1369; 64,250 cells"
+signoff3,2026-12-26,9bdb4d9,sign-off,1.25,0.1393,0.000,0.0090,334 tracks on 330 edges,0,28706.1,"make signoff with --record from a clean checkout, layout of route21: SIGNOFF PASS, 28 checks pass, 6 not applicable; IR 1.11% (VSS); power 129.2 mW; own check-models fails on 5 figures"
+b0round1,2026-12-26,9bdb4d9,eco,1.20,0.1133,0,0.0096,,0,28706.1,"B0 round 1 on the database of route21: no end fails at SS, TT or FF in either mode, nothing changed; DEF equals A0's"

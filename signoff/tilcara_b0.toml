@@ -21,6 +21,11 @@ vars = { clk_period = "1200" }
 name = "shift"
 sdc = ["constraints/tilcara_shift.sdc"]
 
+# The workload runs the packet clock at B0's period, so that power and IR
+# drop are B0's.
+[power]
+workload = "test=workload +period_ns=1.2"
+
 [frozen]
 start = "$a0/final/tilcara.def"
 keep = ["logic", "pins", "pin_order", "outline"]
