@@ -162,12 +162,12 @@ Sign-off feeds each rail at the chip's bumps, one every 50 um in both axes, with
      - 129.0 mW
      - 0.84%
      - 1.11%
-   * - 2 um straps at 6 um, B0 (``signoff/scripts/ir_b0.tcl``)
-     - 134.4 mW
-     - 0.92%
-     - 1.25%
+   * - 2 um straps at 6 um, B0 (sign-off, workload at 1.2 ns)
+     - 131.7 mW
+     - 0.85%
+     - 1.13%
 
-The B0 figure raises the workload's toggle rates on ``clk`` and the specification's macro estimates by 833/800. The macros' power is their Liberty power plus those estimates, so it is counted on the high side.
+The macros' power is their Liberty power plus the specification's estimates, which are given for 800 MHz and are not raised for B0.
 
 Timing budgets
 --------------

@@ -3,7 +3,7 @@ B0 timing ECO
 
 B0 runs the packet clock at 1.2 ns (833 MHz). It is made from A0's final database (run ``route21``) by timing ECO rounds, with A0's logic, floorplan, macros, pins and power grid frozen, and ``make b0`` runs the rounds in order. Each round times the database that it starts from in the functional mode at 1200 ps and in shift mode, at SS, TT and FF, on one extraction read for each corner. An end fails below 0 ps of setup or 2 ps of hold. Where one fails, the round repairs it by sizing, Vt swaps from LVT to SLVT, buffering and cell moves only, legalizes the changed cells with all others locked, routes the nets of the changed cells again, fills, and times the result on a new extraction. Where none fails, the round changes nothing and writes the database that it read.
 
-The figures below come from ``make signoff SIGNOFF_FLAGS=--record`` at commit 9bdb4d9 (runs ``signoff3`` and ``signoff3-b0``), which built A0 and B0 from a clean checkout.
+The figures below come from ``make signoff SIGNOFF_FLAGS=--record`` at commit 9bdb4d9, which built A0 and B0 from a clean checkout and signed off A0 (run ``signoff3``). Its B0 sign-off (run ``signoff3-b0``) failed on power and IR drop, because the workload ran the packet clock at A0's 1.25 ns, and on the goal of touched cells, for the reason below. With the workload at 1.2 ns (commit 0afeae6), B0 was signed off again on the same layout as run ``signoff4-b0``.
 
 Round 1
 -------
@@ -75,16 +75,16 @@ Checks
    * - check
      - result
    * - ``b0-equivalence``, round 1 against A0's final netlist
-     - B0_EQ
+     - equivalent, with ``scan_en`` held at 0 (the checker reports ``Verdict: EQUIVALENT``, 2 s)
    * - ``check-floorplan-b0``
-     - B0_FLOORPLAN
+     - PASS: 21 macros in the same place and orientation, and every special wire and via on M1 to M9 as in A0
    * - ``check-vt-share-b0``
-     - B0_VT
+     - PASS: 64,250 cells, all LVT, 0% SLVT
    * - ``reset-xcheck-b0``, ``scan-shift-b0``
-     - B0_XSIM
+     - PASS on B0's netlist, every phase of the reset run with 0 errors, and all 16 chains shifted
    * - ``check-models-b0``
-     - B0_MODELS
+     - FAIL on the same five figures as A0's models, 5.2 to 10.9 ps tighter than the block on ``header_valid`` and ``header_last`` (``doc/integration.rst``)
    * - sign-off, ``signoff/tilcara_b0.toml``
-     - B0_VERDICT
+     - run ``signoff4-b0``: SIGNOFF OPEN, 27 checks pass, and ``frozen`` and the goal ``touched_cells_pct`` are open as ``tool:`` rows; setup +114.3 ps at SS at 1.2 ns (TT +252.1, FF +325.8), hold +20.0 / +13.8 / +9.0 ps at SS / TT / FF, static IR drop 1.13% (VSS) and 0.85% (VDD) at 131.7 mW on the workload at 833 MHz
 
-The sign-off command's ``frozen`` check stops with ``frozen.start is the final layout itself`` when B0's DEF equals A0's, as it does here. The check is listed as a ``tool:`` row in ``signoff/pending``, and the equivalence proof and the floorplan comparison stand in for it. With no ECO change, the share of cells touched is 0 by the round's own count.
+The sign-off command's ``frozen`` check stops with ``frozen.start is the final layout itself`` when B0's DEF equals A0's, as it does here. The check is listed as a ``tool:`` row in ``signoff/pending``, and the equivalence proof and the floorplan comparison stand in for it. The goal on the share of cells touched takes its figures from that check, so it is listed the same way; with no ECO change the share is 0 by the round's own count.

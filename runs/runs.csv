@@ -29,3 +29,5 @@ signoff2,2026-12-26,31a1377,sign-off,1.25,0.1254,0.000,0.0040,499 tracks on 483 
 route21,2026-12-26,5be6b7b,final,1.20,0.1119,0,0.0096,334 tracks on 330 edges,0,28706.1,"signal wires estimated on M4 at placement and the tree; hold repaired again on extracted wires with a 5 ps margin (1,671 buffers, 415 resized); extracted; 1.25 ns WNS 0.1369; 64,250 cells"
 signoff3,2026-12-26,9bdb4d9,sign-off,1.25,0.1393,0.000,0.0090,334 tracks on 330 edges,0,28706.1,"make signoff with --record from a clean checkout, layout of route21: SIGNOFF PASS, 28 checks pass, 6 not applicable; IR 1.11% (VSS); power 129.2 mW; own check-models fails on 5 figures"
 b0round1,2026-12-26,9bdb4d9,eco,1.20,0.1133,0,0.0096,,0,28706.1,"B0 round 1 on the database of route21: no end fails at SS, TT or FF in either mode, nothing changed; DEF equals A0's"
+signoff3-b0,2026-12-26,9bdb4d9,sign-off,1.20,0.1143,0.000,0.0090,334 tracks on 330 edges,0,28706.1,"B0 in the same make signoff: FAIL on power and ir (workload ran clk at 1.25 ns) and on the touched-cells goal (no frozen figures); frozen open as a tool row; 25 checks pass"
+signoff4-b0,2026-12-26,0afeae6,sign-off,1.20,0.1143,0.000,0.0090,334 tracks on 330 edges,0,28706.1,"B0 again with the workload at 1.2 ns and --record: SIGNOFF OPEN, 27 checks pass, frozen and goals open as tool rows; IR 1.13% (VSS); power 131.7 mW"

@@ -26,6 +26,7 @@ tilcara_b0,exceptions,8
 tilcara_b0,hold_slack_ns,0.008988
 tilcara_b0,max_delays_ns,11.2
 tilcara_b0,period_ns,1.2
+tilcara_b0,power_mw,131.657
 tilcara_b0,setup_slack_ns,0.114278
 tilcara_b0,synth_cells,51048
 tilcara_b0,timed_endpoints,50593
