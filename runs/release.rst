@@ -1,0 +1,25 @@
+Release 1.0 runs
+================
+
+From a clean checkout of the commit tagged ``release-1.0`` (eb99538), ``make signoff SIGNOFF_FLAGS=--release`` rebuilt A0 to GDS and B0 through its ECO round, with the views of both. The final DEF of A0 was byte for byte that of run ``route21``, and B0's equal to it. The reset and scan scripts on every netlist of both revisions, utilization, Vt share, clock tree, B0's equivalence proof, floorplan comparison and Vt share passed. ``check-models`` and ``check-models-b0`` failed on the same five figures as before (``doc/integration.rst``). The same commit passed CI in a fresh clone with an empty home folder (5 passed, 0 failed, 13 minutes).
+
+A0, ``signoff run signoff/tilcara.toml --release`` (run ``release-a0``)::
+
+   PASS  slack        36 of 36 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS tilcara: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check that applies passed, ``record`` among them, so the figures lie within 2% of ``runs/signoff.csv``.
+
+B0, ``signoff run signoff/tilcara_b0.toml --release`` (run ``release-b0``)::
+
+   PASS  slack        36 of 36 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   ERROR goals        6 of 7 items passed
+           error touched_cells_pct: this run measured no figure cells_added
+   PASS  record       18 of 18 items passed
+   SIGNOFF FAIL tilcara_b0 (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+
+At a release nothing may stay open, so the two ``tool:`` rows of ``signoff/pending`` count as failures there. ``frozen`` stopped as before, because B0's DEF equals A0's (``frozen.start is the final layout itself``), and the touched-cells goal had no figures without it. Every other check passed, including ``record``, power and IR drop at 833 MHz. B0's release therefore stands on the stand-ins that ``b0_eco.rst`` lists: the equivalence proof of its round against A0's netlist, the floorplan comparison with A0, and the round's own count of 0 cells touched.
