@@ -61,9 +61,11 @@ PNR_HEAVY_STAGE = FLOW_THREADS=$(PNR_HEAVY_THREADS) FLOW_STAGE=$(1) $(if $(2),FL
 
 # The hand-off views. The block's timing model leaves out the exceptions
 # with -through or -to (LPN-0006). Those are the crossings between the two
-# clocks, which lie inside the block, so no arc of the model changes.
+# clocks, which lie inside the block, so no arc of the model changes. The
+# views are timed with the inputs of a gate that share a net taken one by
+# one, as the sign-off timer takes them (tools/pnr_views.tcl).
 PNR_VIEWS_STAGE = FLOW_THREADS=$(PNR_HEAVY_THREADS) FLOW_STAGE=$(1) \
-	laypnr -no_splash --no-guess $(foreach code,$(PNR_HEAVY_ALLOW) LPN-0006,--allow $(code)) -exit tools/pnr_stage.tcl
+	laypnr -no_splash --no-guess $(foreach code,$(PNR_HEAVY_ALLOW) LPN-0006,--allow $(code)) -exit tools/pnr_views.tcl
 
 # Equivalence. The RTL is proved against the synthesized netlist, guided by
 # the synthesis stages, and that netlist against the placed one with the
