@@ -189,7 +189,7 @@ endef
 
 # views of one revision: build folder, period (ps)
 define revision_views
-$(1)/stamps/views: flow/views.tcl $$(SETTINGS) $$(SDC) $(1)/final.odb $(1)/final/tilcara.def $(1)/final/tilcara.spef FORCE
+$(1)/stamps/views: flow/views.tcl tools/pnr_views.tcl $$(SETTINGS) $$(SDC) $(1)/final.odb $(1)/final/tilcara.def $(1)/final/tilcara.spef FORCE
 	$$(content_stamp)
 
 $(1)/views/tilcara_%.lib: $(1)/stamps/views

@@ -81,7 +81,7 @@ The models leave out the block's timing exceptions. The exceptions with ``-to`` 
    * - looser
      - 2 ps or 1%, whichever is larger
 
-A looser model hides misses at the top, so it gets the smaller allowance. On the final layout of both revisions (run ``route21``), the models are at most 0.8 ps looser than the block at SS and 0.2 ps at FF. They are tighter by more than the tolerance on two single-bit inputs with many loads, so ``make check-models`` and ``check-models-b0`` fail on those five figures. At SS the hold time of ``header_last`` on its falling edge is 10.9 ps tighter, the setup times of ``header_valid`` (falling) and ``header_last`` (rising) 6.3 ps, and the hold time of ``header_valid`` (rising) 5.2 ps. At FF the hold time of ``header_last`` (falling) is 6.0 ps tighter. A tighter model leaves the chip less margin on those inputs but hides no miss. The cause has not been traced. The reset inputs are not compared, for the reason given above. A model written at the wrong corner fails by far: the SS model against the FF timing put 108 of 112 figures outside. On the same layout, the models written at 1.25 and 1.2 ns were identical, since no arc depends on the period, so B0's models differ from A0's only by what the ECO rounds changed.
+A looser model hides misses at the top, so it gets the smaller allowance. Release 1.0's models failed this check on five figures of ``header_valid`` and ``header_last``, 5.2 to 10.9 ps tighter than the block. The cause was traced (``runs/model_check_trace.rst``): the views were written in a session whose timer takes the inputs of a gate that carry one signal as switching together, which made three gates on those inputs' worst paths up to 10.7 ps faster on early paths and 6.7 ps slower on late ones, while the block is signed off by a timer that takes each Liberty arc alone. From release 1.1 the views are written with that correction off, so the models state the block as it is signed off. On A0's final layout (run ``route21``) every figure is then within 0.8 ps of the block at SS and 0.6 ps at FF, and the check passes at both corners. The reset inputs are not compared, for the reason given above. A model written at the wrong corner fails by far: the FF model against the SS timing put 111 of 112 figures outside. On the same layout, the models written at 1.25 and 1.2 ns were identical, since no arc depends on the period, so B0's models differ from A0's only by what the ECO rounds changed.
 
 Clocks and port budgets
 -----------------------

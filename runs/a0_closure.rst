@@ -60,7 +60,7 @@ Attempt 1 did what the first pass expected: with the writes no longer crossing a
 
 Attempt 4 goes at the buffers. The platform prices every signal wire at 32 ohm/um, close to M3's 36, while wires long enough to need a buffer route on M4 (20 ohm/um) and above. With signal wires estimated on M4, repair put 3,068 fewer cells into the design, 1,047 of them fewer in the meter band (y = 87 to 120 um), and global routing ended 330 edges over. The meter bus itself kept 4,550 of its 4,765 buffers, so its repeaters are set by other limits than the wire estimate. The detailed router routed it clean, and setup at 1.2 ns after extraction rose from +75.6 to +111.9 ps.
 
-No attempt reached a few dozen edges, and the count is not stable. A shift of the whole context row by one site (54 nm) took the kept layout from 330 to 1,395 edges and the layout of ``route20`` from 466 to 1,488, so every arrangement tried sits at the band's capacity, and its figure depends on small changes of the placement. The limit in the settings is now 320 report entries, just above the 306 of the kept layout. The item stays open as ``tilcara-qiv:route_overflow`` in ``signoff/pending``. A real cure needs less horizontal demand in the band than the meter bus and the engines' wires make today, for example meter stages that let the bus run over the south macro rows.
+No attempt reached a few dozen edges, and the count is not stable. A shift of the whole context row by one site (54 nm) took the kept layout from 330 to 1,395 edges and the layout of ``route20`` from 466 to 1,488, so every arrangement tried sits at the band's capacity, and its figure depends on small changes of the placement. The limit in the settings is now 320 report entries, just above the 306 of the kept layout. The item stays open as ``route_overflow`` in ``signoff/pending``. A real cure needs less horizontal demand in the band than the meter bus and the engines' wires make today, for example meter stages that let the bus run over the south macro rows.
 
 Maps (overflowing gcell edges per 5 x 6 um bin, north at the top, rows by their south edge in um):
 

@@ -1,7 +1,7 @@
 Release 1.0 runs
 ================
 
-From a clean checkout of the commit tagged ``release-1.0`` (eb99538), ``make signoff SIGNOFF_FLAGS=--release`` rebuilt A0 to GDS and B0 through its ECO round, with the views of both. The final DEF of A0 was byte for byte that of run ``route21``, and B0's equal to it. The reset and scan scripts on every netlist of both revisions, utilization, Vt share, clock tree, B0's equivalence proof, floorplan comparison and Vt share passed. ``check-models`` and ``check-models-b0`` failed on the same five figures as before (``doc/integration.rst``). The same commit passed CI in a fresh clone with an empty home folder (5 passed, 0 failed, 13 minutes).
+From a clean checkout of commit eb99538 (release 1.0), ``make signoff SIGNOFF_FLAGS=--release`` rebuilt A0 to GDS and B0 through its ECO round, with the views of both. The final DEF of A0 was byte for byte that of run ``route21``, and B0's equal to it. The reset and scan scripts on every netlist of both revisions, utilization, Vt share, clock tree, B0's equivalence proof, floorplan comparison and Vt share passed. ``check-models`` and ``check-models-b0`` failed on the same five figures as before (``doc/integration.rst``). The same commit passed CI in a fresh clone with an empty home folder (5 passed, 0 failed, 13 minutes).
 
 A0, ``signoff run signoff/tilcara.toml --release`` (run ``release-a0``)::
 
