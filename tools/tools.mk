@@ -59,6 +59,12 @@ PNR_HEAVY_STAGE = FLOW_THREADS=$(PNR_HEAVY_THREADS) FLOW_STAGE=$(1) $(if $(2),FL
 	CTS_ARGS="$(PNR_CTS_ARGS)" \
 	laypnr -no_splash --no-guess $(foreach code,$(PNR_HEAVY_ALLOW),--allow $(code)) -exit tools/pnr_stage.tcl
 
+# The timing ECO rounds of B0 and C0 run as heavy stages. laypnr's own
+# options for their repairs: setup repair builds no new cones of logic
+# (-skip_remap), and hold repair pads only the ends that miss the margin
+# (-hold_missed_only).
+PNR_ECO_STAGE = ECO_SETUP_ARGS="-skip_remap" ECO_HOLD_ARGS="-hold_missed_only" $(PNR_HEAVY_STAGE)
+
 # The hand-off views. The block's timing model leaves out the exceptions
 # with -through or -to (LPN-0006). Those are the crossings between the two
 # clocks, which lie inside the block, so no arc of the model changes. The

@@ -12,12 +12,15 @@ XSIM_PLACED_NETLIST ?= $(XSIM_BUILD)/placed.v
 XSIM_FINAL_NETLIST ?= $(XSIM_FLOW)/final/tilcara.v
 
 # The kit has Verilog models for its RVT cells only. The netlists use LVT
-# cells, so their models are written from the LVT Liberty, without delays.
-# Clock gates get none there and take the project's own model.
+# cells, and C0's also SLVT cells, so their models are written from the LVT
+# and SLVT Liberty, without delays. Clock gates get none there and take the
+# project's own model.
 XSIM_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 XSIM_LIBRARIES := $(addprefix $(XSIM_NLDM)/asap7sc7p5t_, \
 	SIMPLE_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz \
-	AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib)
+	AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib \
+	SIMPLE_SLVT_SS_nldm_211120.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz \
+	AO_SLVT_SS_nldm_211120.lib.gz OA_SLVT_SS_nldm_211120.lib.gz SEQ_SLVT_SS_nldm_220123.lib)
 XSIM_CELLS := $(XSIM_BUILD)/cells.v
 XSIM_MODELS := $(XSIM_CELLS) sim/cells/ICGx2_ASAP7_75t_L.v \
 	models/fakeram7_64x256.v models/fakeram_256x64.v models/fakeram_256x128.v
