@@ -5,6 +5,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/xsim.mk
 include eco/b0.mk
+include eco/c0.mk
 
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
@@ -179,6 +180,8 @@ VIEW_COPIES := tilcara.def tilcara.v tilcara.gds
 A0_PERIOD := 1250
 B0_PERIOD := 1200
 B0_BUILD ?= build/b0
+C0_PERIOD := 1000
+C0_BUILD ?= build/c0
 
 # one corner or mode of a revision's views: build folder, period (ps)
 define view_session
@@ -216,11 +219,14 @@ revision_view_files = $(addprefix $(1)/views/,tilcara.odb $(VIEW_COPIES) tilcara
 
 $(eval $(call revision_views,$(BUILD),$(A0_PERIOD)))
 $(eval $(call revision_views,$(B0_BUILD),$(B0_PERIOD)))
+$(eval $(call revision_views,$(C0_BUILD),$(C0_PERIOD)))
 $(BUILD)/final.odb: $(FINAL)/tilcara.def ;
 
-.PHONY: views-b0 check-models check-models-b0 reset-xcheck-b0 scan-shift-b0
+.PHONY: views-b0 views-c0 check-models check-models-b0 check-models-c0 reset-xcheck-b0 scan-shift-b0 \
+	reset-xcheck-c0 scan-shift-c0
 views: $(call revision_view_files,$(BUILD))
 views-b0: $(call revision_view_files,$(B0_BUILD))
+views-c0: $(call revision_view_files,$(C0_BUILD))
 
 # The Liberty models at SS and FF against the block's own timing at the same
 # corner: the block in a session of its own, then the model in a wrapper.
@@ -241,6 +247,8 @@ check-models: $(foreach corner,$(MODEL_CHECK_CORNERS),$(BUILD)/views/tilcara_$(c
 	$(call model_check,$(BUILD),$(A0_PERIOD))
 check-models-b0: $(foreach corner,$(MODEL_CHECK_CORNERS),$(B0_BUILD)/views/tilcara_$(corner).lib)
 	$(call model_check,$(B0_BUILD),$(B0_PERIOD))
+check-models-c0: $(foreach corner,$(MODEL_CHECK_CORNERS),$(C0_BUILD)/views/tilcara_$(corner).lib)
+	$(call model_check,$(C0_BUILD),$(C0_PERIOD))
 
 # GDS, merged by KLayout from the final DEF and the cells' layouts
 gds: $(FINAL)/tilcara.gds
@@ -365,22 +373,29 @@ reset-xcheck-b0: $(B0_FINAL)/tilcara.v
 	@$(MAKE) --no-print-directory reset-xcheck-final XSIM_FINAL_NETLIST=$(B0_FINAL)/tilcara.v XSIM_BUILD=build/scripts-b0
 scan-shift-b0: $(B0_FINAL)/tilcara.v
 	@$(MAKE) --no-print-directory scan-shift-final XSIM_FINAL_NETLIST=$(B0_FINAL)/tilcara.v XSIM_BUILD=build/scripts-b0
+reset-xcheck-c0: $(C0_FINAL)/tilcara.v
+	@$(MAKE) --no-print-directory reset-xcheck-final XSIM_FINAL_NETLIST=$(C0_FINAL)/tilcara.v XSIM_BUILD=build/scripts-c0
+scan-shift-c0: $(C0_FINAL)/tilcara.v
+	@$(MAKE) --no-print-directory scan-shift-final XSIM_FINAL_NETLIST=$(C0_FINAL)/tilcara.v XSIM_BUILD=build/scripts-c0
 
 OWN_CHECKS := check-utilization check-vt-share check-clock-tree check-models \
-	b0-equivalence check-floorplan-b0 check-vt-share-b0 check-models-b0 reset-xcheck-b0 scan-shift-b0
+	b0-equivalence check-floorplan-b0 check-vt-share-b0 check-models-b0 reset-xcheck-b0 scan-shift-b0 \
+	c0-equivalence check-floorplan-c0 check-vt-share-c0 check-models-c0 reset-xcheck-c0 scan-shift-c0
 
-# The whole sign-off: A0 to GDS with its views, B0 through its ECO rounds
-# with its views, the reset and scan scripts on every netlist, the
-# project's own checks, and the sign-off command on both revisions. Every
-# step runs, and any failure fails the target.
+# The whole sign-off: A0 to GDS with its views, B0 and C0 through their ECO
+# rounds with their views (C0 after its plan), the reset and scan scripts on
+# every netlist, the project's own checks, and the sign-off command on each
+# revision. Every step runs, and any failure fails the target.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/tilcara
 SIGNOFF_OUT_B0 := build/signoff/tilcara_b0
-signoff: full b0 views-b0 reset-xcheck scan-shift reset-xcheck-final scan-shift-final
+SIGNOFF_OUT_C0 := build/signoff/tilcara_c0
+signoff: full b0 views-b0 c0-plan c0 views-c0 reset-xcheck scan-shift reset-xcheck-final scan-shift-final
 	@status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	signoff run signoff/tilcara.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tilcara_b0.toml --out $(SIGNOFF_OUT_B0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/tilcara_c0.toml --out $(SIGNOFF_OUT_C0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # the CI run: every step, then the count of passed and failed steps

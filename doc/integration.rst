@@ -6,7 +6,7 @@ Tilcara-QIV is one flat hardened block. The chip carries twelve copies between t
 Revisions
 ---------
 
-Two revisions are handed off. B0 is made from A0's routed database by timing ECO rounds alone, with the same RTL and outline, and is timed at a shorter core period. The register port and scan shift run at 10 ns in both.
+Three revisions are handed off. B0 and C0 are made from A0's routed database by timing ECO rounds alone, with the same RTL and outline, and are timed at shorter core periods. The register port and scan shift run at 10 ns in all three.
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +26,11 @@ Two revisions are handed off. B0 is made from A0's routed database by timing ECO
      - 1.2 ns
      - timing ECO rounds on A0's routed database
      - ``build/b0/views/``, ``make views-b0``
+   * - C0
+     - 1 GHz
+     - 1.0 ns
+     - timing ECO rounds on A0's routed database (625 cells swapped to SLVT, ``runs/c0_eco.rst``)
+     - ``build/c0/views/``, ``make views-c0``
 
 Hand-off views
 --------------
@@ -69,7 +74,7 @@ The setup and hold times already carry the block's 5% on-chip variation. The clo
 
 The models leave out the block's timing exceptions. The exceptions with ``-to`` or ``-through``, which the tool warns of, are the bounds and unchecked hold of the crossings between ``clk`` and ``reg_clk``. Those paths lie inside the block, so no arc of the model changes. The bound on the two reset inputs is left out too, and there the model is looser than the block. Its reset arcs are plain setup checks against each clock's period, with the tree counted, while the block bounds every path from ``rst_n`` and ``reg_rst_n`` by one core period, counted without the tree. At SS on A0 the block's bound lets a reset arrive 1.18 to 1.20 ns after the clock edge, and the model allows 1.23 to 1.47 ns, and 10 ns from ``reg_rst_n`` to the ``reg_clk`` registers. The chip must therefore bound each reset's path to the block's pins itself, by one core period of the revision without the clock tree, as the block does. The block's own part of that path is under 40 ps at SS.
 
-``make check-models`` and ``make check-models-b0`` compare the SS and FF models with the block's own timing at the same corner. The block is timed from its DEF and SPEF, in a session of its own a corner, and the model in a wrapper, both by OpenSTA. The check takes setup and hold at inputs of every port group (header, ``verdict_ready``, meter, register port and scan), and the early and late clock-to-output at outputs of every group, each for a rising and a falling edge, 112 figures a corner. It fails on a model line that it cannot read, on a port without a pin in the model, on a missing arc and on any figure outside the tolerance:
+``make check-models``, ``check-models-b0`` and ``check-models-c0`` compare the SS and FF models with the block's own timing at the same corner. The block is timed from its DEF and SPEF, in a session of its own a corner, and the model in a wrapper, both by OpenSTA. The check takes setup and hold at inputs of every port group (header, ``verdict_ready``, meter, register port and scan), and the early and late clock-to-output at outputs of every group, each for a rising and a falling edge, 112 figures a corner. It fails on a model line that it cannot read, on a port without a pin in the model, on a missing arc and on any figure outside the tolerance:
 
 .. list-table::
    :header-rows: 1
@@ -94,9 +99,9 @@ Clocks and port budgets
      - scan shift
      - insertion delay at SS, TT and FF
    * - ``clk``
-     - 1.25 ns (A0), 1.2 ns (B0)
+     - 1.25 ns (A0), 1.2 ns (B0), 1.0 ns (C0)
      - 10 ns
-     - 324 ps, 238 ps and 189 ps, the mean arrival at the registers (sign-off run ``signoff3``; B0's tree is A0's)
+     - 324 ps, 238 ps and 189 ps, the mean arrival at the registers (sign-off run ``signoff3``; the trees of B0 and C0 are A0's, and C0's swaps touched no clock cell)
    * - ``reg_clk``
      - 10 ns
      - 10 ns
@@ -152,7 +157,7 @@ A port budget is the share of the mode's period that the block leaves to the chi
      - 40%
      - 50%
 
-At 1.25 ns, for example, the header inputs may arrive 500 ps after the mean clock arrival. The resets ``rst_n`` and ``reg_rst_n`` are asynchronous. The block bounds each path from them by one core period and does not check their hold. ``scan_en`` and ``test_mode`` are held by case analysis, low in the functional mode and high in scan shift.
+At 1.25 ns, for example, the header inputs may arrive 500 ps after the mean clock arrival; at C0's 1.0 ns the budgets are 400 ps for the header stream and scan inputs, 500 ps for the verdict port and scan outputs, 450 ps each side for the meter bus, and 4.5 ns for the register port. The resets ``rst_n`` and ``reg_rst_n`` are asynchronous. The block bounds each path from them by one core period and does not check their hold. ``scan_en`` and ``test_mode`` are held by case analysis, low in the functional mode and high in scan shift.
 
 Ingress classifier
 ------------------

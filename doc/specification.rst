@@ -3,7 +3,7 @@ Tilcara-QIV specification
 
 Tilcara-QIV is the QUIC Initial-packet retry validator of the DDoS scrubbing ASIC. For each long-header Initial it proves that the header is a well-formed, correctly protected Initial, checks our Retry token when the packet carries one, and limits the Retries and repeated tokens that each address prefix receives. It answers with a 64-bit verdict: forward, drop or Retry. A 576-bit bus from the flow meter to the egress scheduler passes through the block in exactly two cycles.
 
-The block is closed in ASAP7 at 800 MHz (revision A0) and taken to 833 MHz (B0) by timing ECO on the routed A0 database. The ports and registers are specified in the interface document, and the units and their signals in the units document. The integration notes list what the neighbours must do.
+The block is closed in ASAP7 at 800 MHz (revision A0) and taken to 833 MHz (B0) and 1 GHz (C0) by timing ECO on the routed A0 database. The ports and registers are specified in the interface document, and the units and their signals in the units document. The integration notes list what the neighbours must do.
 
 Operation
 ---------
@@ -194,3 +194,38 @@ The RTL is designed against 1.2 ns, the B0 period. A0's constraints and sign-off
      - west stage at the west edge, east stage at the east edge
 
 Port budgets are the specification's shares of the period (header stream 40%, verdict 50%, meter 45% each side, register port 45% of 10 ns), counted from the mean clock arrival at the registers.
+
+C0 grade
+--------
+
+Revision C0 runs the packet clock at 1.0 ns (1 GHz) at SS, 0.63 V, 100 C, with hold also at FF, and is made from A0's released database (run ``route21``) by timing ECO rounds, under B0's rules: logic, floorplan, macros, pins and power grid stay A0's, and the rounds only resize, swap Vt (LVT to SLVT), buffer and move cells, touching at most 5% of A0's 64,250 instances (3,212) over all rounds, each round proved equivalent to A0's netlist. The register port and scan shift stay at 10 ns. Throughput is unchanged in cycles (3 x 220.66 per Initial), so C0 sustains 4.5 Mpps a block.
+
+.. list-table:: C0's budgets at 1.0 ns, counted from the mean clock arrival at the registers
+   :header-rows: 1
+
+   * - item
+     - share
+     - C0
+   * - clock uncertainty
+     - (fixed)
+     - 30 ps setup, 8 ps hold; 5% on-chip variation early and late
+   * - header stream in, ``header_ready`` out
+     - 40%
+     - 400 ps
+   * - ``verdict_ready`` in, verdict out
+     - 50%
+     - 500 ps
+   * - meter bus in and out
+     - 45%
+     - 450 ps each side
+   * - register port
+     - 45% of 10 ns
+     - 4.5 ns
+   * - scan inputs and outputs on ``clk``
+     - 40% in, 50% out
+     - 400 and 500 ps
+
+C0 keeps A0's clock tree: latency 324 ps at SS, skew 21.9 ps (A0's sign-off). No useful skew is planned.
+
+The plan (``runs/c0_plan.rst``, from ``make c0-plan``) timed A0's routed database at 1.0 ns with its SPEF. Only the functional mode at SS fails: 389 ends, worst -86.7 ps, TNS -11.3 ns, all register to register inside the units (SHA-256 message schedule and compression in the HKDF engines 176 ends, the verdict queue 79, the parser 41, the rate buckets 39, the unmask engine 19, the token engine 18, the context store 17). No port path fails. Hold meets at every scene (+9.6 ps at FF). Every stage of the failing paths is LVT. The largest are the full adders of the carry-save trees (HKDF, token and unmask engines), wide AND-OR gates (parser, context store, rate buckets, verdict queue) and one under-driven inverter in the parser (INVx1, 140 ps). Round 1's path-based swaps to SLVT, tried in the plan's session, closed setup with 625 cells (1.0% of the instances, within the 5% budget and the 35% SLVT share) and left hold unchanged, so 1.0 ns is planned as reachable within 5%.
+

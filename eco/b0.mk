@@ -20,7 +20,7 @@ B0_SDC := constraints/tilcara_func.sdc constraints/tilcara_shift.sdc \
 define b0_round
 	@mkdir -p $(B0_LOGS)
 	@start=$$(date +%s); \
-	FLOW_BUILD=$(B0_A0) FLOW_B0_BUILD=$(B0_BUILD) $(call PNR_HEAVY_STAGE,eco/$(1).tcl,$(PNR_ECO_CHECKS)) > $(B0_LOGS)/$(1).log 2>&1 || \
+	FLOW_BUILD=$(B0_A0) FLOW_B0_BUILD=$(B0_BUILD) $(call PNR_ECO_STAGE,eco/$(1).tcl,$(PNR_ECO_CHECKS)) > $(B0_LOGS)/$(1).log 2>&1 || \
 	{ tail -25 $(B0_LOGS)/$(1).log; exit 1; }; \
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(B0_LOGS)/times.txt
 	@grep -E '^(changed|router_markers|cells_|after_(setup|hold)_wns_func_slow)' $(B0_BUILD)/$(1)/summary.txt
@@ -29,7 +29,7 @@ endef
 b0: $(B0_FINAL)/tilcara.def $(B0_FINAL)/tilcara.gds
 
 # round 1 starts from A0's database and parasitics
-$(B0_STAMPS)/round1: eco/round1.tcl $(B0_SETTINGS) $(B0_SDC) $(B0_A0)/final.odb $(B0_A0)/final/tilcara.spef FORCE
+$(B0_STAMPS)/round1: eco/round1.tcl eco/eco.tcl $(B0_SETTINGS) $(B0_SDC) $(B0_A0)/final.odb $(B0_A0)/final/tilcara.spef FORCE
 	$(content_stamp)
 $(B0_BUILD)/round1/tilcara.odb: $(B0_STAMPS)/round1
 	$(call b0_round,round1)

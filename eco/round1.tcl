@@ -1,5 +1,6 @@
 # B0 timing ECO, round 1, on A0's final database
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] eco.tcl]
 
 set round round1
 set out $b0_build/$round
@@ -41,9 +42,7 @@ if {![llength $setup_failing] && ![llength $hold_failing]} {
 puts $summary "changed yes"
 
 # repair of the failing ends only
-if {[[ord::get_db] findLib [file rootname [file tail $b0_vt_lef]]] eq "NULL"} {
-    read_lef -library $b0_vt_lef
-}
+eco_read_vt_lef
 set_dont_use $layout_dont_use
 remove_fillers
 foreach {layers adjustment} $route_adjustments {
@@ -52,119 +51,35 @@ foreach {layers adjustment} $route_adjustments {
 global_route -start_incremental -allow_congestion
 
 # Setup repair keeps the logic: no pin swaps, no copies of gates, no buffer
-# taken out and no new cones, so that every change is a size, a swap of Vt,
-# a buffer or a move.
+# taken out and no new cones (the layout tool's option, in ECO_SETUP_ARGS),
+# so that every change is a size, a swap of Vt, a buffer or a move.
 if {[llength $setup_failing]} {
     repair_timing -setup -setup_margin $b0_setup_margin -skip_pin_swap -skip_gate_cloning \
-        -skip_buffer_removal -skip_remap -skip_last_gasp
+        -skip_buffer_removal -skip_last_gasp {*}[tool_args ECO_SETUP_ARGS]
 }
 if {[llength $hold_failing]} {
-    repair_timing -hold -hold_margin $b0_hold_margin -hold_missed_only
+    repair_timing -hold -hold_margin $b0_hold_margin {*}[tool_args ECO_HOLD_ARGS]
 }
 
-# Cells that the repair left alone are locked while the new and resized
-# ones are legalized, so that they stay where they are.
-set block [ord::get_db_block]
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] ne "LOCKED"} {
-        lappend locked [list $inst [$inst getPlacementStatus]]
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach entry $locked {
-    lassign $entry inst status
-    $inst setPlacementStatus $status
-}
-check_placement -verbose
+eco_legalize $start
 
-# changes against the start
-set changed {}
-set added 0
-set removed 0
-set resized 0
-set swapped 0
-set moved 0
-set now [b0_cells]
-dict for {name state} $now {
-    lassign $state master x y
-    if {![dict exists $start $name]} {
-        incr added
-        lappend changed $name
-        continue
-    }
-    lassign [dict get $start $name] old_master old_x old_y
-    if {$master ne $old_master} {
-        if {[b0_base $master] eq [b0_base $old_master]} {
-            incr swapped
-        } else {
-            incr resized
-        }
-    }
-    if {$x != $old_x || $y != $old_y} {
-        incr moved
-    }
-    if {$master ne $old_master || $x != $old_x || $y != $old_y} {
-        lappend changed $name
-    }
+# changes against the start; nets on new, resized and moved cells are routed again
+set changes [eco_changes $start [b0_cells]]
+set rerouted [eco_unroute [dict get $changes rewire]]
+dict with changes {
+    puts "$round: $added added, $removed removed, $resized resized, $swapped swapped, $moved moved, $rerouted nets to route again"
 }
-dict for {name state} $start {
-    if {![dict exists $now $name]} {
-        incr removed
-    }
-}
-
-# Every net on a changed cell loses its wires and is routed again.
-set rerouted 0
-foreach name $changed {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
-}
-puts "$round: $added added, $removed removed, $resized resized, $swapped swapped, $moved moved, $rerouted nets to route again"
 global_connect
 global_route -end_incremental
 
-set reports $out/reports
-file mkdir $reports
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1 {*}[tool_args DETAILED_ROUTE_ARGS]
-
-# fill and the checks of the finish stage
-filler_placement $b0_filler_cells
-global_connect
-check_placement -verbose
-check_supply_pins
-check_power_grid -net VDD
-check_power_grid -net VSS
-drt::check_drc -output_file $reports/drc.rpt
-set markers [count_violations $reports/drc.rpt]
-set antennas [check_antennas -report_file $reports/antennas.rpt]
-puts $summary "router_markers $markers"
-puts $summary "antenna_violations $antennas"
-foreach {figure value} [list cells_resized $resized cells_swapped $swapped cells_added $added \
-                             cells_removed $removed cells_moved $moved nets_rerouted $rerouted] {
-    puts $summary "$figure $value"
+eco_route_and_check $round $out $summary
+foreach figure {resized swapped added removed moved} {
+    puts $summary "cells_$figure [dict get $changes $figure]"
 }
+puts $summary "nets_rerouted $rerouted"
 flush $summary
-if {$markers > 0 || $antennas > 0} {
-    error "$round: the routed design is not clean, see $reports"
-}
 
-# The database and DEF are written before extraction, which drops the
-# router's patches.
-write_db $out/tilcara.odb
-write_def $out/tilcara.def
-write_verilog -remove_cells [concat $b0_filler_cells TAPCELL_ASAP7_75t_L] $out/tilcara.v
-extract_parasitics -ext_model_file $rc_rules
-write_spef $out/tilcara.spef
-b0_parasitics $out/tilcara.spef
+eco_write $out
 lassign [b0_figures $summary after] setup_failing hold_failing
 close $summary
 puts "$round: after repair, setup misses in \"$setup_failing\", hold misses in \"$hold_failing\""
