@@ -1,5 +1,33 @@
-Release 1.0 runs
-================
+Release runs
+============
+
+Release 1.1 (commit 8db6ca3)
+----------------------------
+
+From a clean checkout of commit 8db6ca3 in a folder of its own, with an empty build folder, a plain ``make signoff`` ran every step and ended with exit 0 after 72 minutes (run ``release-1.1``). It rebuilt A0 to GDS and B0 through its ECO round, with the views of both: A0's final DEF was byte for byte that of run ``route21`` (md5 ``e1218f8b``), and B0's equal to it. The four-state reset and scan scripts on every netlist, utilization, Vt share, clock tree, B0's equivalence proof, floorplan comparison and Vt share passed, and so did the model check of both revisions, at SS and FF: 0 of 112 figures a corner over the tolerance, the largest difference 0.79 ps at SS and 0.54 ps at FF (``runs/model_check_trace.rst``).
+
+A0, ``signoff run signoff/tilcara.toml`` (plain run)::
+
+   PASS  slack        36 of 36 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS tilcara: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures equal those of ``signoff3``: setup +139.3 ps at SS, hold +9.0 ps at FF, 129.16 mW, IR drop 1.11% (VSS).
+
+B0, ``signoff run signoff/tilcara_b0.toml`` (plain run)::
+
+   OPEN  frozen       0 of 1 items passed
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   OPEN  goals        6 of 7 items passed
+           error touched_cells_pct: this run measured no figure cells_added [open: tool: ...]
+   PASS  record       18 of 18 items passed
+   SIGNOFF OPEN tilcara_b0 (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+
+The two ``tool:`` rows were tried again with the installed command (signoff 1.6d) and stopped as before, since B0's DEF still equals A0's. Setup +114.3 ps at 1.2 ns, 131.66 mW, as in ``signoff4-b0``.
+
+Release 1.0 (commit eb99538)
+----------------------------
 
 From a clean checkout of commit eb99538 (release 1.0), ``make signoff SIGNOFF_FLAGS=--release`` rebuilt A0 to GDS and B0 through its ECO round, with the views of both. The final DEF of A0 was byte for byte that of run ``route21``, and B0's equal to it. The reset and scan scripts on every netlist of both revisions, utilization, Vt share, clock tree, B0's equivalence proof, floorplan comparison and Vt share passed. ``check-models`` and ``check-models-b0`` failed on the same five figures as before (``doc/integration.rst``). The same commit passed CI in a fresh clone with an empty home folder (5 passed, 0 failed, 13 minutes).
 
