@@ -210,5 +210,7 @@ Power and supply
      - 129.2 mW at 800 MHz (sign-off run ``signoff3``); static IR drop 1.11% (VSS), 0.84% (VDD)
    * - B0
      - 131.7 mW at 833 MHz (sign-off run ``signoff4-b0``); static IR drop 1.13% (VSS), 0.85% (VDD)
+   * - C0
+     - 144.2 mW at 1 GHz (sign-off run ``signoff5-c0``); static IR drop 1.22% (VSS), 0.93% (VDD)
 
-The block's supply pins are on M9, and it uses M1 to M7 for signals. The chip must feed each rail at its bumps, one every 50 um, as the IR-drop analysis assumes. That analysis puts the VSS bumps 25 um from the VDD ones in both axes and centres the pattern on the die (see the specification's power grid section). The feed points are listed in ``signoff/tilcara.sources.toml``, which ``signoff/scripts/bump_sources.py`` writes from the final DEF: the points where each rail's M9 straps cross a 16 um pad at each bump. The worst drop, 1.13% on VSS at B0, was read with that map, so a bump map that leaves a macro block farther from either rail needs the analysis again. The block holds the whole 2% static drop budget at its flat level, so the chip's own grid above it must add no drop of its own at the block's pins, or the budget must be shared out again.
+The block's supply pins are on M9, and it uses M1 to M7 for signals. The chip must feed each rail at its bumps, one every 50 um, as the IR-drop analysis assumes. That analysis puts the VSS bumps 25 um from the VDD ones in both axes and centres the pattern on the die (see the specification's power grid section). The feed points are listed in ``signoff/tilcara.sources.toml``, which ``signoff/scripts/bump_sources.py`` writes from the final DEF: the points where each rail's M9 straps cross a 16 um pad at each bump. The worst drop, 1.22% on VSS at C0, was read with that map, so a bump map that leaves a macro block farther from either rail needs the analysis again. The block holds the whole 2% static drop budget at its flat level, so the chip's own grid above it must add no drop of its own at the block's pins, or the budget must be shared out again.

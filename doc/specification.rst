@@ -166,8 +166,12 @@ Sign-off feeds each rail at the chip's bumps, one every 50 um in both axes, with
      - 131.7 mW
      - 0.85%
      - 1.13%
+   * - 2 um straps at 6 um, C0 (sign-off, workload at 1.0 ns)
+     - 144.2 mW
+     - 0.93%
+     - 1.22%
 
-The macros' power is their Liberty power plus the specification's estimates, which are given for 800 MHz and are not raised for B0.
+The macros' power is their Liberty power plus the specification's estimates, which are given for 800 MHz and are not raised for B0 or C0.
 
 Timing budgets
 --------------

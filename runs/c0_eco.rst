@@ -84,4 +84,43 @@ The ends now closest to the edge (``build/c0/round1/units.txt``) are in the HKDF
 
 Checks of round 1: proved equivalent to A0's final netlist with ``scan_en`` at 0 (``make c0-equivalence``); floorplan comparison with A0 (21 macros, the special wires of M1 to M9) and Vt share (0.97% SLVT) pass; the reset and scan scripts pass on C0's netlist with the SLVT cells' models (``make reset-xcheck-c0 scan-shift-c0``); the model check passes on C0's views at SS and FF. The round's own budget checks stop it when C0 touches more than 5% of A0's instances or makes more than 35% of the cells SLVT; each was seen to fail once, with the budgets set to 0.5% in a scratch copy of the scripts (``C0 touches 625 cells, over 0.5% of A0's 64250``; ``625 SLVT cells, over 0.5% of 64250``).
 
-Sign-off of C0 is recorded in ``runs/a0_signoff.rst`` with the other revisions' runs.
+C0 sign-off: run ``signoff5-c0``
+--------------------------------
+
+``signoff run signoff/tilcara_c0.toml --record`` on round 1's layout (commit 82706f3, 30 minutes at eight threads)::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        7 of 7 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tilcara_c0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: C0 at 1.0 ns, sign-off's figures
+   :header-rows: 1
+
+   * - figure
+     - C0 (``signoff5-c0``)
+   * - setup slack, functional, SS / TT / FF
+     - +10.5 / +152.1 / +225.8 ps (the flow read +5.1 ps at SS)
+   * - setup slack, shift, SS
+     - +4,514 ps
+   * - hold slack, both modes, SS / TT / FF
+     - +20.2 / +14.0 / +9.2 ps
+   * - clock latency, skew, clock-pin slew at TT, register-to-port skew
+     - 324.4 ps, 21.9 ps, 39.8 ps, 12.7 ps (A0's tree)
+   * - frozen against A0's final DEF
+     - logic, pins, pin order, outline and the M8 and M9 wires kept; 625 cells resized (the command counts a swap of Vt as a new size), 0 added, removed or moved, 0 nets routed again
+   * - touched cells (goal at most 5%)
+     - 0.97%
+   * - power on the workload at 1 GHz
+     - 144.2 mW (leakage 3.55 mW, against 3.52 mW for A0)
+   * - static IR drop, VSS / VDD
+     - 1.22% / 0.93%
+   * - DRC, LVS
+     - 0 judged markers; LVS 7 of 7
+
+The frozen check ran on C0, since its DEF differs from A0's, so C0 needs no ``tool:`` row. The sign-off setup figure is 5.4 ps above the flow's at SS, which the 5 ps margin of the rounds allowed for.

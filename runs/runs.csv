@@ -31,3 +31,5 @@ signoff3,2026-12-26,9bdb4d9,sign-off,1.25,0.1393,0.000,0.0090,334 tracks on 330 
 b0round1,2026-12-26,9bdb4d9,eco,1.20,0.1133,0,0.0096,,0,28706.1,"B0 round 1 on the database of route21: no end fails at SS, TT or FF in either mode, nothing changed; DEF equals A0's"
 signoff3-b0,2026-12-26,9bdb4d9,sign-off,1.20,0.1143,0.000,0.0090,334 tracks on 330 edges,0,28706.1,"B0 in the same make signoff: FAIL on power and ir (workload ran clk at 1.25 ns) and on the touched-cells goal (no frozen figures); frozen open as a tool row; 25 checks pass"
 signoff4-b0,2026-12-26,0afeae6,sign-off,1.20,0.1143,0.000,0.0090,334 tracks on 330 edges,0,28706.1,"B0 again with the workload at 1.2 ns and --record: SIGNOFF OPEN, 27 checks pass, frozen and goals open as tool rows; IR 1.13% (VSS); power 131.7 mW"
+c0round1,2026-12-26,82706f3,eco,1.00,0.0051,0,0.0097,,0,28706.1,"C0 round 1 on the database of route21: 625 LVT stages of failing paths swapped to SLVT in 17 passes, hold unchanged, nothing moved or routed again"
+signoff5-c0,2026-12-26,82706f3,sign-off,1.00,0.0105,0.000,0.0092,334 tracks on 330 edges,0,28706.1,"C0 with --record: SIGNOFF PASS, 29 checks pass; frozen passes with 625 cells resized (0.97%); IR 1.22% (VSS); power 144.2 mW"

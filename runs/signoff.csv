@@ -31,3 +31,20 @@ tilcara_b0,setup_slack_ns,0.114278
 tilcara_b0,synth_cells,51048
 tilcara_b0,timed_endpoints,50593
 tilcara_b0,wire_length_um,850851
+tilcara_c0,bench_cycles_per_initial,220.66
+tilcara_c0,bench_engines,3
+tilcara_c0,cell_area_um2,9841.35
+tilcara_c0,core_area_um2,54608.5
+tilcara_c0,die_area_um2,55683.9
+tilcara_c0,engine_cycles_per_initial,661.98
+tilcara_c0,excepted_endpoints,4212
+tilcara_c0,exceptions,8
+tilcara_c0,hold_slack_ns,0.00916
+tilcara_c0,max_delays_ns,11
+tilcara_c0,period_ns,1
+tilcara_c0,power_mw,144.223
+tilcara_c0,setup_slack_ns,0.010536
+tilcara_c0,synth_cells,51048
+tilcara_c0,timed_endpoints,50593
+tilcara_c0,touched_cells_pct,0.972763
+tilcara_c0,wire_length_um,850851
