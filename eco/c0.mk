@@ -13,7 +13,7 @@ C0_ROUNDS := round1
 C0_LAST := $(C0_BUILD)/$(lastword $(C0_ROUNDS))
 C0_SCRIPTS := eco/eco.tcl eco/c0/c0.tcl $(B0_SETTINGS)
 
-.PHONY: c0 c0-plan c0-rounds-table c0-equivalence check-floorplan-c0 check-vt-share-c0
+.PHONY: c0 c0-plan c0-rounds-table picture-c0 c0-equivalence check-floorplan-c0 check-vt-share-c0
 
 # one C0 script, run from A0's folder into C0's
 define c0_stage
@@ -91,5 +91,11 @@ check-vt-share-c0: $(C0_FINAL)/tilcara.def
 RUN ?= $(notdir $(C0_BUILD))
 c0-rounds-table: $(foreach round,$(C0_ROUNDS),$(C0_BUILD)/$(round)/tilcara.odb)
 	python3 eco/c0/rounds_table.py $(RUN) $(foreach round,$(C0_ROUNDS),$(C0_BUILD)/$(round)/summary.txt) > runs/c0_rounds.rst
+
+# C0's SLVT cells drawn over the die and macros, for the README
+C0_PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram_256x64.lef fakeram_256x128.lef)
+picture-c0: $(C0_FINAL)/tilcara.def flow/picture_vt.py
+	$(PYTHON_EXE) flow/picture_vt.py $(C0_FINAL)/tilcara.def doc/layout_c0_slvt.png $(C0_PICTURE_LEFS)
 
 .DEFAULT_GOAL := $(c0_default_goal)

@@ -1,7 +1,7 @@
 C0 plan: A0 at 1.0 ns
 ======================
 
-``make c0-plan`` (``eco/c0/plan.tcl``) times A0's released database, run ``route21`` (final DEF md5 ``e1218f8b``), at C0's period of 1.0 ns with its own SPEF, in the functional and shift modes at SS, TT and FF, with the constraints read as sign-off reads them (port budgets counted from the routed tree). It writes ``build/c0/plan/plan.txt``; the figures below are from that file, made at the commit that adds C0's rounds. Timing is the layout flow's own; on A0 at 1.2 ns it read setup 2.4 ps below sign-off's figure.
+``make c0-plan`` (``eco/c0/plan.tcl``) times A0's released database, run ``route21`` (final DEF md5 ``e1218f8b``), at C0's period of 1.0 ns with its own SPEF, in the functional and shift modes at SS, TT and FF, with the constraints read as sign-off reads them (port budgets counted from the routed tree). It writes ``build/c0/plan/plan.txt``; the figures below are from that file, made at commit 82706f3. Timing is the layout flow's own; on A0 at 1.2 ns it read setup 2.4 ps below sign-off's figure.
 
 Failing ends
 ------------
