@@ -1,6 +1,35 @@
 Release runs
 ============
 
+Release 1.2 (commit 5d4bd07)
+----------------------------
+
+From a clean checkout of commit 5d4bd07 in a folder of its own, with an empty build folder, a plain ``make signoff`` ran every step and ended with exit 0 after 122 minutes (run ``release-1.2``). It rebuilt A0 to GDS, B0 through its ECO round and C0 through its plan and ECO round, with the views of all three. A0's final DEF was byte for byte that of run ``route21`` (md5 ``e1218f8b``), B0's equal to it, and C0's equal to that of run ``c0round1`` (md5 ``f56a85b9``). The reset and scan scripts on every netlist of the three revisions (C0's with the SLVT cells' models), utilization, Vt share, clock tree, the equivalence proofs of B0's and C0's rounds against A0's netlist, the floorplan comparisons and Vt shares of B0 and C0, and the model check of all three revisions at SS and FF (0 of 112 figures a corner over the tolerance) passed.
+
+.. list-table:: Verdicts of ``release-1.2``
+   :header-rows: 1
+
+   * - revision
+     - verdict
+     - figures
+   * - A0, ``signoff/tilcara.toml``
+     - SIGNOFF PASS, 29 checks pass
+     - setup +139.3 ps at 1.25 ns (SS), hold +9.0 ps (FF), 129.16 mW, IR drop 1.11%
+   * - B0, ``signoff/tilcara_b0.toml``
+     - SIGNOFF OPEN, 28 checks pass; open only ``frozen`` and ``goals`` (the two ``tool:`` rows, which stopped as before: B0's DEF equals A0's)
+     - setup +114.3 ps at 1.2 ns, hold +9.0 ps, 131.66 mW, IR drop 1.13%
+   * - C0, ``signoff/tilcara_c0.toml``
+     - SIGNOFF PASS, 30 checks pass, ``record`` against ``signoff5-c0`` among them
+     - setup +10.5 ps at 1.0 ns, hold +9.2 ps, 144.22 mW, IR drop 1.22%, 0.97% of cells touched
+
+C0's verdict::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS tilcara_c0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Release 1.1 (commit 8db6ca3)
 ----------------------------
 

@@ -33,3 +33,5 @@ signoff3-b0,2026-12-26,9bdb4d9,sign-off,1.20,0.1143,0.000,0.0090,334 tracks on 3
 signoff4-b0,2026-12-26,0afeae6,sign-off,1.20,0.1143,0.000,0.0090,334 tracks on 330 edges,0,28706.1,"B0 again with the workload at 1.2 ns and --record: SIGNOFF OPEN, 27 checks pass, frozen and goals open as tool rows; IR 1.13% (VSS); power 131.7 mW"
 c0round1,2026-12-26,82706f3,eco,1.00,0.0051,0,0.0097,,0,28706.1,"C0 round 1 on the database of route21: 625 LVT stages of failing paths swapped to SLVT in 17 passes, hold unchanged, nothing moved or routed again"
 signoff5-c0,2026-12-26,82706f3,sign-off,1.00,0.0105,0.000,0.0092,334 tracks on 330 edges,0,28706.1,"C0 with --record: SIGNOFF PASS, 29 checks pass; frozen passes with 625 cells resized (0.97%); IR 1.22% (VSS); power 144.2 mW"
+release-1.1,2026-12-26,8db6ca3,sign-off,1.25,0.1393,0.000,0.0090,334 tracks on 330 edges,0,28706.1,"clean checkout, plain make signoff, exit 0: A0 PASS (29), B0 OPEN on its two tool rows (28 pass); model checks pass"
+release-1.2,2026-12-26,5d4bd07,sign-off,1.00,0.0105,0.000,0.0092,334 tracks on 330 edges,0,28706.1,"clean checkout, plain make signoff, exit 0: A0 PASS (29), B0 OPEN on its two tool rows (28 pass), C0 PASS (30); C0 figures as signoff5-c0"
