@@ -4,6 +4,7 @@
 include tools/tools.mk
 include tools/sim.mk
 include tools/xsim.mk
+include tools/patch.mk
 include eco/b0.mk
 include eco/c0.mk
 
