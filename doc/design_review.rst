@@ -233,6 +233,51 @@ These cases were open in the README's list of known weaknesses when A0 was signe
      - The tasks set variables of their own, and static processes drive ``rst_n`` and ``reg_rst_n`` from them at the same instant, so the resets keep their places between the edges.
      - every run, on the RTL and on the synthesized and final netlists
 
+Review of revision D0
+---------------------
+
+D0 adds ``STATUS`` bits 4 and 5 for ignored ``COMMAND`` and ``KEY_INSTALL`` writes and reads revision 0x02 in ``ID`` (interface, sections Register port, Replay filter and epochs, and Resets). These findings concern that change. Test names are the runs of D0's testbench, the released testbench with D0's patches applied to a copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - Editing ``rtl/``, ``tb/`` or ``model/`` for D0 makes the next ``make signoff`` rebuild A0, B0 and C0 from text that was never released.
+     - serious
+     - The released RTL, testbench, model and scripts stay as they are. D0's changes are patches in ``eco/d0/``, which make applies to a copy under the build folder, and D0's synthesis, design file and sign-off configuration name that copy.
+     - the release run, with A0's and C0's final DEFs equal by content to those of runs ``route21`` and ``c0round1``; ``signoff lock``
+   * - D2
+     - A refused ``COMMAND`` sets bit 4 one cycle after the write, and a register port reset may then cut the acknowledge. The write was performed, so a rule that a cut write sets no bit is false.
+     - moderate
+     - A cut write may or may not have been performed. If it was performed and refused, its bit is set. A write that begins less than three ``reg_clk`` cycles after the resets end may set its bit or not.
+     - ``core_reset`` and ``reg_reset`` (a ``COMMAND`` during an advance and a ``KEY_INSTALL`` right after another, cut by each reset at several steps, and a ``COMMAND`` in each of the first three cycles after each reset ends; ``STATUS`` is read after each and only the allowed outcomes pass)
+   * - D3
+     - The install is refused in the register port in the write's cycle, where ``install_start`` stays low while ``install_busy`` is high. A bit set in the token check would never see the refusal, and it would sit behind the token engine's closed clock gate, so a clear could be lost.
+     - moderate
+     - Bit 5 is set in the register port from the term that keeps ``install_start`` low, bit 4 from the rate stage's refusal, and both flops are on the ungated ``clk``.
+     - ``keys`` (seven paired installs with and without token checks in progress, each outcome checked against bit 5, and bit 5 cleared while the token engine is idle); ``core_reset`` and ``reg_reset``
+   * - D4
+     - Two new flops in the shortest scan chain make it 748 flops long against 746, which fails the chain balance, and a scan script that reads A0's stitch record counts 11,278 flops against 11,276.
+     - moderate
+     - Each new flop goes into a different chain of 746, and the stitch record is written again in its usual form.
+     - the scan-shift script and the chain check on D0's netlist and DEF (not run yet)
+   * - D5
+     - A driver that serves C0 and D0 reads bit 4 as 0 on C0, takes a refused advance as performed and counts one epoch too many.
+     - minor
+     - ``ID`` bits 15:8 read 0x02 on D0.
+     - every run of D0's testbench reads ``ID`` after the first reset and checks it against the constant 0x51490203
+   * - D6
+     - The core reset run writes ``COMMAND`` during the memory clear, which is refused. A model that tracks only the second writes of a pair expects ``STATUS`` 0x00000001 and reads 0x00000011.
+     - minor
+     - The model sets the bits for every ``COMMAND`` and ``KEY_INSTALL`` whose outcome the testbench knows, and clears them on ``STATUS`` writes and core resets.
+     - every ``STATUS`` read in every run of D0's testbench, checked against the model
+
 Reset requirements and their tests
 ----------------------------------
 

@@ -317,7 +317,7 @@ Replay filter and epochs
 
 The live epoch is a 16-bit number ``E``. Tokens of epoch ``E`` are accepted, and so are tokens of ``E - 1`` while the previous epoch is live. The filter has one bank for each parity of the epoch, and the token's key slot bit 0 selects it. A bank is four tables of 16,384 bits. The token's tag, taken as a 128-bit big-endian number ``T``, gives one bit in each table: table ``i`` (0 to 3) uses row ``T[14i+13:14i+6]`` and bit ``T[14i+5:14i]``. A token is in the filter when all four bits are set. A forwarded new token sets them and counts one insertion for its bank.
 
-Software advances the epoch by writing ``COMMAND``. The block then retires the previous epoch, so that its tokens get ``EPOCH``, clears that epoch's bank with its insertion count (256 cycles, one more for each insertion into the other bank meanwhile, so at most 384; ``STATUS`` shows it busy), and then makes ``E + 1`` current and ``E`` the live previous epoch. Each step takes effect between two decisions. Retries carry epoch ``E`` until the last step. A write to ``COMMAND`` while an advance or the clear after reset is busy is ignored.
+Software advances the epoch by writing ``COMMAND``. The block then retires the previous epoch, so that its tokens get ``EPOCH``, clears that epoch's bank with its insertion count (256 cycles, one more for each insertion into the other bank meanwhile, so at most 384; ``STATUS`` shows it busy), and then makes ``E + 1`` current and ``E`` the live previous epoch. Each step takes effect between two decisions. Retries carry epoch ``E`` until the last step. A write to ``COMMAND`` while an advance or the clear after reset is busy is ignored. On D0 the ignored write also sets ``STATUS`` bit 4, one ``clk`` cycle after the write is performed, so software can tell it from an advance that was started.
 
 After a core reset ``E`` is 0, no previous epoch is live, both banks and all buckets are cleared, and every key slot is invalid.
 
@@ -339,13 +339,13 @@ The register port is a four-phase handshake synchronous to ``reg_clk``. The mast
    * - 0x00
      - ``ID``
      - read
-     - 0x51490103 (three engines)
-     - bits 3:0 give the number of HKDF engines
+     - 0x51490103 on A0 to C0, 0x51490203 on D0 (three engines)
+     - bits 15:8 give the revision (0x01, or 0x02 on D0), bits 3:0 the number of HKDF engines
    * - 0x01
      - ``STATUS``
-     - read, write 1 to clear bit 0
+     - read, write 1 to clear bits 0, 4 and 5
      - 0x00000003
-     - 0: a core reset has happened (sticky); 1: memories clearing after reset; 2: epoch advance busy; 3: key install busy
+     - 0: a core reset has happened (sticky); 1: memories clearing after reset; 2: epoch advance busy; 3: key install busy; 4: a ``COMMAND`` advance was ignored (sticky, D0 only); 5: a ``KEY_INSTALL`` write was ignored (sticky, D0 only)
    * - 0x02
      - ``EPOCH``
      - read
@@ -414,9 +414,11 @@ The register port is a four-phase handshake synchronous to ``reg_clk``. The mast
 
 Other addresses read 0 and ignore writes. All registers are in the core domain and are reset by a core reset.
 
+Revision D0 adds ``STATUS`` bits 4 and 5, which read 0 on A0, B0 and C0. A driver that serves several revisions reads ``ID`` bits 15:8 first and uses the two bits only when they read 0x02. Each bit is set by a write that the block ignores because an operation is busy, as the paragraphs on ``COMMAND`` and ``KEY_INSTALL`` say, and stays set until software writes 1 to it or a core reset clears it. Writing 0 leaves it, and so does a register port reset. For example, a driver that writes ``COMMAND`` and then reads ``STATUS`` as 0x00000010 knows that no new advance was started, and writes 0x00000010 to ``STATUS`` before its next attempt.
+
 A key install clears the slot's valid bit, expands the key into its round keys and CMAC subkey, and sets the bit again 47 cycles after it starts. An install waits for a token check in progress (up to 70 cycles), so the bit is set at most 117 cycles after the write is performed, and a read of ``KEY_VALID`` soon after the write can see either value. The token engine checks no token meanwhile. The install reads ``KEY_DATA0`` to ``3`` throughout, so software must not write them while ``STATUS`` bit 3 is set. A token check that started before the install uses the old key, and one that starts after it the new key.
 
-A write to ``KEY_INSTALL`` while an install is busy is ignored: the install in progress completes into its own slot, and the slot named by the ignored write keeps its key and valid bit. Because an install may wait for a token check, a second write made right after the first one's ``reg_ack`` can find it busy or not, and either outcome is allowed. Only a write that begins more than 117 cycles after the previous one's ``reg_ack`` is surely performed. Software that installs several keys waits for ``STATUS`` bit 3 to clear before the next ``KEY_DATA`` write.
+A write to ``KEY_INSTALL`` while an install is busy is ignored: the install in progress completes into its own slot, and the slot named by the ignored write keeps its key and valid bit. Because an install may wait for a token check, a second write made right after the first one's ``reg_ack`` can find it busy or not, and either outcome is allowed. Only a write that begins more than 117 cycles after the previous one's ``reg_ack`` is surely performed. On D0 an ignored write sets ``STATUS`` bit 5 in the ``clk`` cycle in which it is performed, and a write that starts an install leaves the bit as it was, so software can tell which outcome a write met. Software that installs several keys waits for ``STATUS`` bit 3 to clear before the next ``KEY_DATA`` write.
 
 Resets
 ------
@@ -428,6 +430,8 @@ Both resets are active low and are synchronized into both clock domains, on asse
 ``reg_rst_n`` alone resets the register port's front end. ``reg_ack`` falls, and the request and acknowledge levels are cleared on both sides. The held address and data are left alone. Packet traffic continues unaffected.
 
 A register request that is open (``reg_req`` high) at any time while either reset is asserted, as the front end sees it through its synchronized resets, is acknowledged without being performed once both resets have ended, and a read returns 0. The master sees ``reg_ack`` as usual and drops ``reg_req``. A request that begins three or more ``reg_clk`` cycles after both reset pins are high is performed as usual, and one that begins earlier may be acknowledged without being performed. A request that the master drops before the resets have ended gets no acknowledge. A write whose acknowledge was cut by a reset may or may not have been performed before the reset. This keeps a ``STATUS`` clear or a ``KEY_INSTALL`` that a core reset interrupted from acting on the registers that the reset has just cleared.
+
+On D0 the same holds for a ``COMMAND`` or ``KEY_INSTALL`` write that meets a busy operation. If such a write was performed before the reset, it was ignored and has set ``STATUS`` bit 4 or 5, and the bit stays set through a register port reset, while a core reset clears it. If it was not performed, the bit is left as it was. Software that sees such a write cut can therefore read either value. The same applies to a write that begins less than three ``reg_clk`` cycles after both reset pins are high. A ``COMMAND`` written then meets the memory clear after a core reset, and it may be ignored, setting bit 4, or acknowledged without being performed, leaving the bit clear.
 
 An access in the first cycle after a reset ends is handled as the rules above say: a register request then is acknowledged, performed or not, and a header beat waits until ``header_ready`` rises.
 
