@@ -11,6 +11,10 @@ XSIM_SYNTH_NETLIST ?= $(XSIM_FLOW)/synth/tilcara.v
 XSIM_PLACED_NETLIST ?= $(XSIM_BUILD)/placed.v
 XSIM_FINAL_NETLIST ?= $(XSIM_FLOW)/final/tilcara.v
 
+# The package of the revision under test, whose ID the reset script reads.
+# D0's is the patched copy.
+XSIM_PACKAGE ?= rtl/tilcara_pkg.sv
+
 # The kit has Verilog models for its RVT cells only. The netlists use LVT
 # cells, and C0's also SLVT cells, so their models are written from the LVT
 # and SLVT Liberty, without delays. Clock gates get none there and take the
@@ -57,11 +61,11 @@ reset-xcheck-rtl:
 	@$(call XSIM_RUN,reset_xcheck_rtl,-f $(XSIM_RTL_LIST) --top reset_xcheck_tb)
 
 reset-xcheck-synth: $(XSIM_SYNTH_NETLIST) $(XSIM_CELLS)
-	@$(call XSIM_RUN,reset_xcheck_synth,$(XSIM_GATES) --top reset_xcheck_tb rtl/tilcara_pkg.sv \
+	@$(call XSIM_RUN,reset_xcheck_synth,$(XSIM_GATES) --top reset_xcheck_tb $(XSIM_PACKAGE) \
 	$(XSIM_SYNTH_NETLIST) $(XSIM_MODELS) tests/signoff/reset_xcheck_tb.sv)
 
 reset-xcheck-placed: $(XSIM_PLACED_NETLIST) $(XSIM_CELLS)
-	@$(call XSIM_RUN,reset_xcheck_placed,$(XSIM_GATES) --top reset_xcheck_tb rtl/tilcara_pkg.sv \
+	@$(call XSIM_RUN,reset_xcheck_placed,$(XSIM_GATES) --top reset_xcheck_tb $(XSIM_PACKAGE) \
 	$(XSIM_PLACED_NETLIST) $(XSIM_MODELS) tests/signoff/reset_xcheck_tb.sv)
 
 # scan shift through every chain, with the lengths that the stitch reported
@@ -73,7 +77,7 @@ scan-shift: $(XSIM_PLACED_NETLIST) $(XSIM_CELLS) $(XSIM_FLOW)/logs/scan_stitch.l
 
 # both scripts again on the routed netlist, with its tree and hold buffers
 reset-xcheck-final: $(XSIM_FINAL_NETLIST) $(XSIM_CELLS)
-	@$(call XSIM_RUN,reset_xcheck_final,$(XSIM_GATES) --top reset_xcheck_tb rtl/tilcara_pkg.sv \
+	@$(call XSIM_RUN,reset_xcheck_final,$(XSIM_GATES) --top reset_xcheck_tb $(XSIM_PACKAGE) \
 	$(XSIM_FINAL_NETLIST) $(XSIM_MODELS) tests/signoff/reset_xcheck_tb.sv)
 
 scan-shift-final: $(XSIM_FINAL_NETLIST) $(XSIM_CELLS) $(XSIM_FLOW)/logs/scan_stitch.log
