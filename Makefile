@@ -224,13 +224,15 @@ revision_view_files = $(addprefix $(1)/views/,tilcara.odb $(VIEW_COPIES) tilcara
 $(eval $(call revision_views,$(BUILD),$(A0_PERIOD)))
 $(eval $(call revision_views,$(B0_BUILD),$(B0_PERIOD)))
 $(eval $(call revision_views,$(C0_BUILD),$(C0_PERIOD)))
+$(eval $(call revision_views,$(D0_BUILD),$(C0_PERIOD)))
 $(BUILD)/final.odb: $(FINAL)/tilcara.def ;
 
-.PHONY: views-b0 views-c0 check-models check-models-b0 check-models-c0 reset-xcheck-b0 scan-shift-b0 \
-	reset-xcheck-c0 scan-shift-c0
+.PHONY: views-b0 views-c0 views-d0 check-models check-models-b0 check-models-c0 check-models-d0 reset-xcheck-b0 \
+	scan-shift-b0 reset-xcheck-c0 scan-shift-c0 reset-xcheck-d0 scan-shift-d0
 views: $(call revision_view_files,$(BUILD))
 views-b0: $(call revision_view_files,$(B0_BUILD))
 views-c0: $(call revision_view_files,$(C0_BUILD))
+views-d0: $(call revision_view_files,$(D0_BUILD))
 
 # The Liberty models at SS and FF against the block's own timing at the same
 # corner: the block in a session of its own, then the model in a wrapper.
@@ -253,6 +255,8 @@ check-models-b0: $(foreach corner,$(MODEL_CHECK_CORNERS),$(B0_BUILD)/views/tilca
 	$(call model_check,$(B0_BUILD),$(B0_PERIOD))
 check-models-c0: $(foreach corner,$(MODEL_CHECK_CORNERS),$(C0_BUILD)/views/tilcara_$(corner).lib)
 	$(call model_check,$(C0_BUILD),$(C0_PERIOD))
+check-models-d0: $(foreach corner,$(MODEL_CHECK_CORNERS),$(D0_BUILD)/views/tilcara_$(corner).lib)
+	$(call model_check,$(D0_BUILD),$(C0_PERIOD))
 
 # GDS, merged by KLayout from the final DEF and the cells' layouts
 gds: $(FINAL)/tilcara.gds
@@ -382,28 +386,41 @@ reset-xcheck-c0: $(C0_FINAL)/tilcara.v
 scan-shift-c0: $(C0_FINAL)/tilcara.v
 	@$(MAKE) --no-print-directory scan-shift-final XSIM_FINAL_NETLIST=$(C0_FINAL)/tilcara.v XSIM_BUILD=build/scripts-c0
 
+# D0's with its own package and its own stitch record
+reset-xcheck-d0: $(D0_FINAL)/tilcara.v $(D0_SRC)/design_files.f
+	@$(MAKE) --no-print-directory reset-xcheck-final XSIM_FINAL_NETLIST=$(D0_FINAL)/tilcara.v XSIM_BUILD=build/scripts-d0 \
+	XSIM_PACKAGE=$(D0_SRC)/rtl/tilcara_pkg.sv
+scan-shift-d0: $(D0_FINAL)/tilcara.v $(D0_LOGS)/scan_stitch.log
+	@$(MAKE) --no-print-directory scan-shift-final XSIM_FINAL_NETLIST=$(D0_FINAL)/tilcara.v XSIM_BUILD=build/scripts-d0 \
+	XSIM_FLOW=$(D0_BUILD)
+
 OWN_CHECKS := check-utilization check-vt-share check-clock-tree check-models \
 	b0-equivalence check-floorplan-b0 check-vt-share-b0 check-models-b0 reset-xcheck-b0 scan-shift-b0 \
-	c0-equivalence check-floorplan-c0 check-vt-share-c0 check-models-c0 reset-xcheck-c0 scan-shift-c0
+	c0-equivalence check-floorplan-c0 check-vt-share-c0 check-models-c0 reset-xcheck-c0 scan-shift-c0 \
+	d0-equivalence check-floorplan-d0 check-vt-share-d0 check-utilization-d0 check-chains-d0 check-clock-tree-d0 \
+	check-models-d0 reset-xcheck-d0 scan-shift-d0
 
 # The whole sign-off: A0 to GDS with its views, B0 and C0 through their ECO
-# rounds with their views (C0 after its plan), the reset and scan scripts on
-# every netlist, the project's own checks, and the sign-off command on each
-# revision. Every step runs, and any failure fails the target.
+# rounds with their views (C0 after its plan), D0 by its functional ECO on
+# C0 with its views, the reset and scan scripts on every netlist, the
+# project's own checks, and the sign-off command on each revision. Every
+# step runs, and any failure fails the target.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/tilcara
 SIGNOFF_OUT_B0 := build/signoff/tilcara_b0
 SIGNOFF_OUT_C0 := build/signoff/tilcara_c0
-signoff: full b0 views-b0 c0-plan c0 views-c0 reset-xcheck scan-shift reset-xcheck-final scan-shift-final
+SIGNOFF_OUT_D0 := build/signoff/tilcara_d0
+signoff: full b0 views-b0 c0-plan c0 views-c0 d0 views-d0 reset-xcheck scan-shift reset-xcheck-final scan-shift-final
 	@status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	signoff run signoff/tilcara.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tilcara_b0.toml --out $(SIGNOFF_OUT_B0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tilcara_c0.toml --out $(SIGNOFF_OUT_C0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/tilcara_d0.toml --out $(SIGNOFF_OUT_D0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # the CI run: every step, then the count of passed and failed steps
-CI_STEPS ?= units function d0-function ci-flow reset-xcheck scan-shift
+CI_STEPS ?= units function ci-flow reset-xcheck scan-shift
 ci:
 	bash scripts/run_ci.sh $(CI_STEPS)
 

@@ -6,14 +6,19 @@ unset clk_period
 
 # libraries at SS and FF
 read_lef $tech_lef
-foreach lef [concat $cell_lefs [lmap macro $macro_masters {file join $platform lef $macro.lef}]] {
+foreach lef [concat $cell_lefs $b0_vt_lef [lmap macro $macro_masters {file join $platform lef $macro.lef}]] {
     read_lef $lef
 }
+
+# The SLVT cells of the ECO revisions are read too.
 define_corners slow fast
 set corner_names {slow SS fast FF}
 foreach corner {slow fast} {
     foreach library [set ${corner}_libraries] {
         read_liberty -corner $corner $library
+    }
+    foreach library $b0_vt_libraries {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[string map [list @ [dict get $corner_names $corner]] $library]
     }
 }
 
