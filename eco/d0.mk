@@ -11,7 +11,7 @@ D0_STAMPS := $(D0_BUILD)/stamps
 D0_LOGS := $(D0_BUILD)/logs
 D0_SRC := $(D0_BUILD)/src
 D0_FINAL := $(D0_BUILD)/final
-D0_PATCHES := $(wildcard eco/d0/rtl.patch eco/d0/model.patch eco/d0/tb.patch)
+D0_PATCHES := eco/d0/rtl.patch eco/d0/model.patch eco/d0/tb.patch
 D0_NETLIST := $(D0_BUILD)/synth/tilcara.v
 
 .PHONY: d0-src d0-synth d0-function
