@@ -33,7 +33,9 @@ $(D0_SRC)/design_files.f: $(D0_STAMPS)/src
 # D0's synthesis, a reference for the ECO and its proof, with A0's script
 d0-synth: $(D0_NETLIST)
 
-$(D0_STAMPS)/synth: tools/synth.tcl tools/tools.mk $(SDC) $(D0_STAMPS)/src $(D0_SRC)/design_files.f FORCE
+# The copy's RTL is the released RTL with eco/d0/rtl.patch, so those are the
+# stamp's inputs, and a change of the testbench's patch leaves it.
+$(D0_STAMPS)/synth: tools/synth.tcl tools/tools.mk $(SDC) eco/d0/rtl.patch $(RTL_LIST) $(RTL_FILES) FORCE | $(D0_SRC)/design_files.f
 	$(content_stamp)
 $(D0_NETLIST): $(D0_STAMPS)/synth
 	@mkdir -p $(D0_BUILD)/synth $(D0_LOGS)
