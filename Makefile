@@ -420,7 +420,7 @@ signoff: full b0 views-b0 c0-plan c0 views-c0 d0 views-d0 reset-xcheck scan-shif
 	exit $$status
 
 # the CI run: every step, then the count of passed and failed steps
-CI_STEPS ?= units function d0-function ci-flow reset-xcheck scan-shift
+CI_STEPS ?= units function+d0-function ci-flow reset-xcheck scan-shift
 ci:
 	bash scripts/run_ci.sh $(CI_STEPS)
 
