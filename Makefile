@@ -410,7 +410,7 @@ SIGNOFF_OUT := build/signoff/tilcara
 SIGNOFF_OUT_B0 := build/signoff/tilcara_b0
 SIGNOFF_OUT_C0 := build/signoff/tilcara_c0
 SIGNOFF_OUT_D0 := build/signoff/tilcara_d0
-signoff: full b0 views-b0 c0-plan c0 views-c0 d0 views-d0 reset-xcheck scan-shift reset-xcheck-final scan-shift-final
+signoff: full b0 views-b0 c0-plan c0 views-c0 d0-synth d0 views-d0 reset-xcheck scan-shift reset-xcheck-final scan-shift-final
 	@status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	signoff run signoff/tilcara.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \

@@ -263,10 +263,10 @@ D0 adds ``STATUS`` bits 4 and 5 for ignored ``COMMAND`` and ``KEY_INSTALL`` writ
      - Bit 5 is set in the register port from the term that keeps ``install_start`` low, bit 4 from the rate stage's refusal, and both flops are on the ungated ``clk``.
      - ``keys`` (seven paired installs with and without token checks in progress, each outcome checked against bit 5, and bit 5 cleared while the token engine is idle); ``core_reset`` and ``reg_reset``
    * - D4
-     - Two new flops in the shortest scan chain make it 748 flops long against 746, which fails the chain balance, and a scan script that reads A0's stitch record counts 11,278 flops against 11,276.
+     - Two new flops in the shortest scan chain make it 748 flops long against 746, which fails the chain balance, and a scan script that reads A0's stitch record counts D0's 11,279 scan flops against the 11,277 that the record lists.
      - moderate
      - Each new flop goes into a different chain of 746, and the stitch record is written again in its usual form.
-     - the scan-shift script and the chain check on D0's netlist and DEF (not run yet)
+     - ``make scan-shift-d0`` (16 chains shifted, 0 mismatches) and ``make check-chains-d0`` (746 to 747 ``clk`` flops a chain) on D0's netlist and DEF of run ``d0round1``; the scan script fails on D0's netlist read with A0's stitch record (``runs/d0_eco.rst``)
    * - D5
      - A driver that serves C0 and D0 reads bit 4 as 0 on C0, takes a refused advance as performed and counts one epoch too many.
      - minor

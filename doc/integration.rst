@@ -6,7 +6,7 @@ Tilcara-QIV is one flat hardened block. The chip carries twelve copies between t
 Revisions
 ---------
 
-Three revisions are handed off. B0 and C0 are made from A0's routed database by timing ECO rounds alone, with the same RTL and outline, and are timed at shorter core periods. The register port and scan shift run at 10 ns in all three.
+Four revisions are handed off. B0 and C0 are made from A0's routed database by timing ECO rounds alone, with the same RTL and outline, and are timed at shorter core periods. D0 is C0 with two more ``STATUS`` bits (interface document, section Register port), made from C0's routed database by a functional ECO, with C0's outline, pins, macros, power grid and clock, and the same 1.0 ns period. The register port and scan shift run at 10 ns in all four.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +31,11 @@ Three revisions are handed off. B0 and C0 are made from A0's routed database by 
      - 1.0 ns
      - timing ECO rounds on A0's routed database (625 cells swapped to SLVT, ``runs/c0_eco.rst``)
      - ``build/c0/views/``, ``make views-c0``
+   * - D0
+     - 1 GHz
+     - 1.0 ns
+     - a functional ECO on C0's routed database (23 cells added, ``runs/d0_eco.rst``)
+     - ``build/d0/views/``, ``make views-d0``
 
 Hand-off views
 --------------
@@ -99,9 +104,9 @@ Clocks and port budgets
      - scan shift
      - insertion delay at SS, TT and FF
    * - ``clk``
-     - 1.25 ns (A0), 1.2 ns (B0), 1.0 ns (C0)
+     - 1.25 ns (A0), 1.2 ns (B0), 1.0 ns (C0 and D0)
      - 10 ns
-     - 324 ps, 238 ps and 189 ps, the mean arrival at the registers (sign-off run ``signoff3``; the trees of B0 and C0 are A0's, and C0's swaps touched no clock cell)
+     - 324 ps, 238 ps and 189 ps, the mean arrival at the registers (sign-off run ``signoff3``; the trees of B0, C0 and D0 are A0's; C0's swaps touched no clock cell, and D0 adds two sinks to one leaf)
    * - ``reg_clk``
      - 10 ns
      - 10 ns
@@ -189,6 +194,8 @@ After a core reset (``STATUS`` bit 0 reads 1), software sets ``TIME``, ``LIFETIM
 
 For every later advance from epoch ``E``, software first installs a fresh key of epoch ``E + 1`` in slot ``(E + 1) mod 16``, gives it to the egress, and writes ``COMMAND`` only while ``STATUS`` bit 2 is low. After the advance, the retired slot ``(E - 1) mod 16`` gets no new use until its next epoch, when it receives a fresh key; reusing a key of sixteen epochs before would let an old token be forwarded as new. Software installs a key only while ``STATUS`` bit 3 is low, and only into a slot that is invalid or belongs to no live epoch, and must not write ``KEY_DATA0`` to ``3`` while an install is busy.
 
+On D0 (``ID`` bits 15:8 read 0x02) software can tell whether a ``COMMAND`` or ``KEY_INSTALL`` write was ignored, and need not wait before each write to be sure of it. After the write's ``reg_ack`` it reads ``STATUS``. The bit of a refused write is set one ``clk`` cycle after the write is performed at the latest, long before ``reg_ack`` reaches the master, so that read already shows it. Bit 4 set means that no advance was started: software writes 0x00000010 to ``STATUS``, waits for bits 1 and 2 to clear, and writes ``COMMAND`` again. Bit 5 set means that the slot named by the write keeps its old key and valid bit: software writes 0x00000020 to ``STATUS``, waits for bit 3 to clear, and writes ``KEY_INSTALL`` again, with ``KEY_DATA0`` to ``3`` written again if they have changed. A write that a reset cut may have been performed or not, and a core reset clears both bits, so after a reset software takes ``EPOCH`` and ``KEY_VALID`` as the truth and repeats what they show missing. A driver that also serves A0, B0 or C0 reads ``ID`` first, because there bits 4 and 5 always read 0, and keeps the waits above.
+
 ``TIME`` must be updated at a fixed rate in the unit that ``LIFETIME`` uses. The sizing of the epoch length and the credits against the filter's capacity is given in the specification.
 
 Clocks, resets and test
@@ -212,5 +219,7 @@ Power and supply
      - 131.7 mW at 833 MHz (sign-off run ``signoff4-b0``); static IR drop 1.13% (VSS), 0.85% (VDD)
    * - C0
      - 144.2 mW at 1 GHz (sign-off run ``signoff5-c0``); static IR drop 1.22% (VSS), 0.93% (VDD)
+   * - D0
+     - 144.2 mW at 1 GHz (sign-off run ``signoff6-d0``); static IR drop 1.22% (VSS), 0.93% (VDD)
 
 The block's supply pins are on M9, and it uses M1 to M7 for signals. The chip must feed each rail at its bumps, one every 50 um, as the IR-drop analysis assumes. That analysis puts the VSS bumps 25 um from the VDD ones in both axes and centres the pattern on the die (see the specification's power grid section). The feed points are listed in ``signoff/tilcara.sources.toml``, which ``signoff/scripts/bump_sources.py`` writes from the final DEF: the points where each rail's M9 straps cross a 16 um pad at each bump. The worst drop, 1.22% on VSS at C0, was read with that map, so a bump map that leaves a macro block farther from either rail needs the analysis again. The block holds the whole 2% static drop budget at its flat level, so the chip's own grid above it must add no drop of its own at the block's pins, or the budget must be shared out again.

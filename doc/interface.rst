@@ -18,7 +18,7 @@ All ports except the register port and ``reg_clk`` are synchronous to ``clk``.
    * - ``clk``
      - in
      - 1
-     - core clock, 800 MHz (A0) or 833 MHz (B0)
+     - core clock, 800 MHz (A0), 833 MHz (B0) or 1 GHz (C0 and D0)
    * - ``rst_n``
      - in
      - 1

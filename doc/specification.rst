@@ -3,7 +3,7 @@ Tilcara-QIV specification
 
 Tilcara-QIV is the QUIC Initial-packet retry validator of the DDoS scrubbing ASIC. For each long-header Initial it proves that the header is a well-formed, correctly protected Initial, checks our Retry token when the packet carries one, and limits the Retries and repeated tokens that each address prefix receives. It answers with a 64-bit verdict: forward, drop or Retry. A 576-bit bus from the flow meter to the egress scheduler passes through the block in exactly two cycles.
 
-The block is closed in ASAP7 at 800 MHz (revision A0) and taken to 833 MHz (B0) and 1 GHz (C0) by timing ECO on the routed A0 database. The ports and registers are specified in the interface document, and the units and their signals in the units document. The integration notes list what the neighbours must do.
+The block is closed in ASAP7 at 800 MHz (revision A0) and taken to 833 MHz (B0) and 1 GHz (C0) by timing ECO on the routed A0 database. Revision D0 adds two status bits to C0 by a functional ECO on C0's routed database. The ports and registers are specified in the interface document, and the units and their signals in the units document. The integration notes list what the neighbours must do.
 
 Operation
 ---------
@@ -128,6 +128,8 @@ RTL freeze
 
 The RTL is frozen at commit ecb7cfb, the last commit that changed ``rtl/`` or ``models/``. The first full pass, the whole sign-off runs and the mutant analysis called for no further RTL change: timing holds at 1.2 ns, and the netlist-form failures were in the testbench. From here on an RTL change needs a reason from a run report, a review finding or a failing test, and the B0 rounds change only the routed database.
 
+Revision D0 is the one RTL change after the freeze. Its reason is a weakness of the released interface: software could not tell whether a write to ``COMMAND`` or ``KEY_INSTALL`` that met a busy operation had been performed or ignored (interface document, sections Register port and Replay filter and epochs), and the testbench had to accept either outcome. A driver needs to know, so that it can write again. The released RTL stays frozen as it is. D0's change is a patch to a copy (section D0 revision).
+
 .. image:: layout_placed.png
    :alt: placed layout
 
@@ -232,4 +234,20 @@ Revision C0 runs the packet clock at 1.0 ns (1 GHz) at SS, 0.63 V, 100 C, with h
 C0 keeps A0's clock tree: latency 324 ps at SS, skew 21.9 ps (A0's sign-off). No useful skew is planned.
 
 The plan (``runs/c0_plan.rst``, from ``make c0-plan``) timed A0's routed database at 1.0 ns with its SPEF. Only the functional mode at SS fails: 389 ends, worst -86.7 ps, TNS -11.3 ns, all register to register inside the units (SHA-256 message schedule and compression in the HKDF engines 176 ends, the verdict queue 79, the parser 41, the rate buckets 39, the unmask engine 19, the token engine 18, the context store 17). No port path fails. Hold meets at every scene (+9.6 ps at FF). Every stage of the failing paths is LVT. The largest are the full adders of the carry-save trees (HKDF, token and unmask engines), wide AND-OR gates (parser, context store, rate buckets, verdict queue) and one under-driven inverter in the parser (INVx1, 140 ps). Round 1's path-based swaps to SLVT, tried in the plan's session, closed setup with 625 cells (1.0% of the instances, within the 5% budget and the 35% SLVT share) and left hold unchanged, so 1.0 ns is planned as reachable within 5%.
+
+D0 revision
+-----------
+
+Revision D0 is C0 with two sticky ``STATUS`` bits that say that a write was ignored: bit 4 (``ADVANCE_IGNORED``) for a ``COMMAND`` advance refused because an advance or the memory clear after reset is busy, and bit 5 (``INSTALL_IGNORED``) for a ``KEY_INSTALL`` write refused because an install is busy. ``ID`` bits 15:8 read 0x02 on D0. The interface document gives the register rules, and the design review keeps findings D1 to D6 of the revision's review.
+
+Each bit is set where the refusal is decided, from that very term and in that cycle. The rate stage refuses ``advance_start`` one cycle after the ``COMMAND`` write when ``advance_busy`` or ``init_busy`` is high, and brings that term out as ``advance_refused``. The register port refuses an install in the write's own cycle, from the term that keeps ``install_start`` low. Both flops are in the register port on the ungated ``clk``, so a clear by a ``STATUS`` write is never lost behind a closed clock gate. A core reset clears them and a register port reset leaves them. A refusal and a ``STATUS`` clear never meet in one cycle, because accesses are performed one at a time and several ``reg_clk`` periods apart. Should they meet, the refusal wins.
+
+D0 is built as a block owner builds a change late before tapeout:
+
+* The released RTL, testbench, model and scripts are not edited, so that ``make`` rebuilds A0, B0 and C0 exactly. D0's changes to the RTL, model and testbench are the patches ``eco/d0/rtl.patch``, ``model.patch`` and ``tb.patch``, which ``make d0-src`` applies to a copy in ``build/d0/src``. D0's design file (``eco/d0/design.json``), synthesis and sign-off configuration (``signoff/tilcara_d0.toml``) name that copy.
+* D0's synthesis, with A0's script, is a reference only: the layout is C0's routed database (run ``c0round1``) with a patch of 21 gates and the two scan flops, written by hand from the difference between C0's logic and D0's RTL (``eco/d0/round1.tcl``). The patch reads C0's nets for the write enable and the address decode, and it changes the next state of four read-data bits (4, 5, 8 and 9) by a gate in front of each flop's D pin. The layout has no spare cells, so the change uses every layer. The new cells take free sites next to the register block in the place of fill, and no placed cell of C0 moves. The flops take the clock and scan enable of ``u_regs.reset_seen``, an ungated ``clk`` leaf of the register block's core side.
+* Each new flop goes after its nearest neighbour into a different ``clk`` chain of 746 flops, so that chains 0 to 14 stay within one flop of each other (746 or 747), and the stitch record is written again in its usual form for the scan-shift script.
+* The round's netlist is proved equal to D0's synthesis register by register, with ``scan_en`` at 0, and D0 is signed off at 1.0 ns like C0, with ``[frozen]`` against C0's final DEF keeping pins, pin order, outline, placement and the M8 and M9 wires.
+
+D0 is not held to the 5% budget of the timing rounds, and its counts are recorded in ``runs/d0_eco.rst``.
 

@@ -124,3 +124,11 @@ C0 sign-off: run ``signoff5-c0``
      - 0 judged markers; LVS 7 of 7
 
 The frozen check ran on C0, since its DEF differs from A0's, so C0 needs no ``tool:`` row. The sign-off setup figure is 5.4 ps above the flow's at SS, which the 5 ps margin of the rounds allowed for.
+
+Picture
+-------
+
+.. image:: ../doc/layout_c0_slvt.png
+   :alt: C0's 625 SLVT cells in red over the die and the 21 macros in grey
+
+C0's 625 SLVT cells (red, each drawn 0.4 um larger than it is so that it shows) over the die and the macros (grey), from C0's final DEF of run ``c0round1``, drawn by ``flow/picture_vt.py`` (``make picture-c0``). The swaps lie where the failing paths ran: the HKDF engines' logic across the west and centre of the middle band (426 cells), the parser and the unmask engine between the north macros, and the context store's, verdict queue's and rate buckets' logic near the south centre and south-west.

@@ -4,6 +4,8 @@ Release runs
 Release 1.2 (commit 5d4bd07)
 ----------------------------
 
+Release 1.2 adds revision C0, 1 GHz, made from A0's released database by one timing ECO round of 625 path-based swaps to SLVT (0.97% of instances), and signed off with SIGNOFF PASS at 1.0 ns (run ``signoff5-c0``). A0 and B0 are unchanged. The reset and scan scripts now carry the SLVT cells' models, and B0's round shares its ECO steps with C0's (``eco/eco.tcl``). Release 1.2 is commit 5d4bd07. From a clean checkout of it, a plain ``make signoff`` built and signed off all three revisions and ended with exit 0: A0 and C0 SIGNOFF PASS, B0 SIGNOFF OPEN on its two ``tool:`` rows alone, every own check passing (run ``release-1.2``, below). The README's picture of C0's SLVT cells and its notes on C0's weaknesses were added after that commit.
+
 From a clean checkout of commit 5d4bd07 in a folder of its own, with an empty build folder, a plain ``make signoff`` ran every step and ended with exit 0 after 122 minutes (run ``release-1.2``). It rebuilt A0 to GDS, B0 through its ECO round and C0 through its plan and ECO round, with the views of all three. A0's final DEF was byte for byte that of run ``route21`` (md5 ``e1218f8b``), B0's equal to it, and C0's equal to that of run ``c0round1`` (md5 ``f56a85b9``). The reset and scan scripts on every netlist of the three revisions (C0's with the SLVT cells' models), utilization, Vt share, clock tree, the equivalence proofs of B0's and C0's rounds against A0's netlist, the floorplan comparisons and Vt shares of B0 and C0, and the model check of all three revisions at SS and FF (0 of 112 figures a corner over the tolerance) passed.
 
 .. list-table:: Verdicts of ``release-1.2``
@@ -33,6 +35,8 @@ C0's verdict::
 Release 1.1 (commit 8db6ca3)
 ----------------------------
 
+Release 1.1 changes neither the RTL nor a layout. The hand-off views are now written with the joint-input timing of the place-and-route tool turned off, the cause of release 1.0's model-check miss (``runs/model_check_trace.rst``), so ``make check-models`` and ``check-models-b0`` pass, and ``make signoff`` ends without error. The project's own overflow miss is listed as ``route_overflow``, and the releases are named by commit. Release 1.1 is commit 8db6ca3. From a clean checkout of it, a plain ``make signoff`` ended with exit 0: A0 SIGNOFF PASS (29 checks), B0 SIGNOFF OPEN on its two ``tool:`` rows alone (28 checks pass), every own check passing, the model check of both revisions among them (run ``release-1.1``, below).
+
 From a clean checkout of commit 8db6ca3 in a folder of its own, with an empty build folder, a plain ``make signoff`` ran every step and ended with exit 0 after 72 minutes (run ``release-1.1``). It rebuilt A0 to GDS and B0 through its ECO round, with the views of both: A0's final DEF was byte for byte that of run ``route21`` (md5 ``e1218f8b``), and B0's equal to it. The four-state reset and scan scripts on every netlist, utilization, Vt share, clock tree, B0's equivalence proof, floorplan comparison and Vt share passed, and so did the model check of both revisions, at SS and FF: 0 of 112 figures a corner over the tolerance, the largest difference 0.79 ps at SS and 0.54 ps at FF (``runs/model_check_trace.rst``).
 
 A0, ``signoff run signoff/tilcara.toml`` (plain run)::
@@ -57,6 +61,8 @@ The two ``tool:`` rows were tried again with the installed command (signoff 1.6d
 
 Release 1.0 (commit eb99538)
 ----------------------------
+
+Release 1.0 is commit eb99538. A0 (800 MHz) gives SIGNOFF PASS, and B0 (833 MHz) is closed on timing, power and every layout and function check but stays SIGNOFF OPEN on two ``tool:`` rows of the sign-off command (``tilcara_b0:frozen`` and ``tilcara_b0:goals:touched_cells_pct`` in ``signoff/pending``). From that commit, ``signoff run --release`` gave SIGNOFF PASS for A0 and, for B0, failed only on those two rows, which a release counts as failures (below). The RTL is frozen at commit ecb7cfb, with the outline of the specification's sections Floorplan and RTL freeze.
 
 From a clean checkout of commit eb99538 (release 1.0), ``make signoff SIGNOFF_FLAGS=--release`` rebuilt A0 to GDS and B0 through its ECO round, with the views of both. The final DEF of A0 was byte for byte that of run ``route21``, and B0's equal to it. The reset and scan scripts on every netlist of both revisions, utilization, Vt share, clock tree, B0's equivalence proof, floorplan comparison and Vt share passed. ``check-models`` and ``check-models-b0`` failed on the same five figures as before (``doc/integration.rst``). The same commit passed CI in a fresh clone with an empty home folder (5 passed, 0 failed, 13 minutes).
 

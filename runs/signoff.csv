@@ -48,3 +48,19 @@ tilcara_c0,synth_cells,51048
 tilcara_c0,timed_endpoints,50593
 tilcara_c0,touched_cells_pct,0.972763
 tilcara_c0,wire_length_um,850851
+tilcara_d0,bench_cycles_per_initial,220.66
+tilcara_d0,bench_engines,3
+tilcara_d0,cell_area_um2,9843.98
+tilcara_d0,core_area_um2,54608.5
+tilcara_d0,die_area_um2,55683.9
+tilcara_d0,engine_cycles_per_initial,661.98
+tilcara_d0,excepted_endpoints,4220
+tilcara_d0,exceptions,8
+tilcara_d0,hold_slack_ns,0.00916
+tilcara_d0,max_delays_ns,11
+tilcara_d0,period_ns,1
+tilcara_d0,power_mw,144.226
+tilcara_d0,setup_slack_ns,0.010536
+tilcara_d0,synth_cells,50983
+tilcara_d0,timed_endpoints,50601
+tilcara_d0,wire_length_um,851030
