@@ -129,9 +129,11 @@ check-clock-tree-d0: $(D0_FINAL)/tilcara.def
 	@FLOW_BUILD=$(D0_BUILD) openroad -no_splash -exit signoff/scripts/clock_tree.tcl > $(D0_LOGS)/clock_tree.log 2>&1; \
 	status=$$?; grep -v '^\[' $(D0_LOGS)/clock_tree.log | tail -25; exit $$status
 
-# the patch's cells drawn over the die, for the README
-picture-d0: $(D0_FINAL)/tilcara.def flow/picture_vt.py
-	$(PYTHON_EXE) flow/picture_vt.py $(D0_FINAL)/tilcara.def build/d0/layout_d0.png $(C0_PICTURE_LEFS)
+# the patch's cells among the register block's, for D0's record
+D0_PICTURE_WINDOW := 172 2 200 36
+picture-d0: $(D0_FINAL)/tilcara.def flow/picture_cells.py
+	$(PYTHON_EXE) flow/picture_cells.py $(D0_FINAL)/tilcara.def doc/layout_d0_patch.png $(D0_PICTURE_WINDOW) \
+	'^u_regs\.(eco_|advance_ignored|install_ignored)' $(C0_PICTURE_LEFS)
 
 # the sign-off command's function checks on D0's copy
 d0-function: $(D0_SRC)/design_files.f

@@ -82,6 +82,11 @@ Placement. Each new cell was put at the mean place of the cells on its nets (net
 
 Clock and scan. The flops are on ``clknet_leaf_117_clk``, the ungated ``clk`` leaf of ``u_regs.reset_seen``, which had 19 sinks, and on that flop's scan enable net. Each went into a different chain of 746 flops, after the member nearest to it: ``advance_ignored`` into chain 10 between ``u_regs.access_data[1]`` and ``u_regs.access_address[5]`` (1.6 um away), ``install_ignored`` into chain 9 between two verdict queue flops (10.1 um away). Chains 0 to 14 now hold 746 or 747 flops, and the stitch record (``build/d0/logs/scan_stitch.log``) is written from the chains as the round traced them in the database, in the form that the stitch stage writes.
 
+.. image:: ../doc/layout_d0_patch.png
+   :alt: the register block's cells in grey with the patch's 23 cells in red
+
+The window x = 172 to 200 um, y = 2 to 36 um of D0's final DEF, with the south edge at the bottom: the register block's and its neighbours' cells in grey (fill and taps left out) and the patch's 23 cells in red, the two flops the widest. The lone cell at the top is ``eco_install_busy`` by the token check. Drawn by ``flow/picture_cells.py`` (``make picture-d0``).
+
 Routing. Every net on a new cell lost its wires, the clock leaf too, and the router routed them again: 25 nets (the new cells' own 23 nets were routed for the first time). None of them lies in the meter band. The router left 0 markers and no antenna violation. Four nets that the patch does not touch were routed again as well: ``net2268``, ``net2277``, ``net3058`` and ``u_regs._0712_``, whose M2 wires ran over the fill sites that the new flops took. With their C0 wires put back into D0's DEF, the router's check finds 4 shorts between those wires and the flops, so moving them was needed.
 
 Repair. After the patch was routed and extracted, no end missed the 5 ps setup aim or the 2 ps hold margin, so the round's repair step did nothing and added no cell. The paths that end at the new flops, at the four read-data flops and at the two chain stages after the new flops have 856.5 ps of setup slack at SS and at least 13.9 ps of hold slack at FF.
