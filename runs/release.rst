@@ -1,6 +1,41 @@
 Release runs
 ============
 
+Release 1.3 (commit 866fdf4)
+----------------------------
+
+Release 1.3 adds revision D0 at 1 GHz: ``STATUS`` bits 4 and 5 for ``COMMAND`` and ``KEY_INSTALL`` writes that met a busy operation and were ignored, and ``ID`` revision 0x02. D0's RTL, model and testbench changes are patches in ``eco/d0/`` applied to a copy, and its layout is C0's routed database with 23 cells added by the functional ECO ``eco/d0/round1.tcl`` (``runs/d0_eco.rst``). A0, B0 and C0 are unchanged, and CI runs the function checks of the released design and of D0's copy side by side.
+
+From a clean checkout of commit 866fdf4 in a folder of its own, with an empty build folder, a plain ``make signoff`` ran every step and ended with exit 0 after 161 minutes (run ``release-1.3``). It rebuilt A0 to GDS, B0, C0 and D0 through their rounds, D0's patched copy and its synthesis, and the views of all four. The final DEFs were byte for byte those of runs ``route21`` (A0, md5 ``e1218f8b``, and B0), ``c0round1`` (C0, md5 ``f56a85b9``) and ``d0round1`` (D0, md5 ``6f8bb8c4``). Every own check passed: the reset and scan scripts on every netlist of the four revisions (D0's with its package and its stitch record), utilization, Vt share and clock tree, the equivalence proofs of B0's and C0's rounds against A0's netlist and of D0's round against D0's synthesis, the floorplan comparisons, D0's utilization, chain and clock-tree checks, and the model check of all four revisions at SS and FF (0 of 112 figures a corner over the tolerance).
+
+.. list-table:: Verdicts of ``release-1.3``
+   :header-rows: 1
+
+   * - revision
+     - verdict
+     - figures
+   * - A0, ``signoff/tilcara.toml``
+     - SIGNOFF PASS, 29 checks pass
+     - setup +139.3 ps at 1.25 ns (SS), hold +9.0 ps (FF), 129.16 mW, IR drop 1.11%
+   * - B0, ``signoff/tilcara_b0.toml``
+     - SIGNOFF OPEN, 28 checks pass; open only ``frozen`` and ``goals``, the two ``tool:`` rows, tried again with signoff 1.6d and stopping as before, since B0's DEF equals A0's
+     - setup +114.3 ps at 1.2 ns, hold +9.0 ps, 131.66 mW, IR drop 1.13%
+   * - C0, ``signoff/tilcara_c0.toml``
+     - SIGNOFF PASS, 30 checks pass, ``record`` among them
+     - setup +10.5 ps at 1.0 ns, hold +9.2 ps, 144.22 mW, IR drop 1.22%, 0.97% of cells touched
+   * - D0, ``signoff/tilcara_d0.toml``
+     - SIGNOFF PASS, 30 checks pass, ``record`` against ``signoff6-d0`` among them
+     - setup +10.5 ps at 1.0 ns, hold +9.2 ps, 144.23 mW, IR drop 1.22%; ``frozen`` against C0: 23 cells added, 0 removed, resized or moved, 52 nets routed again
+
+D0's verdict::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS tilcara_d0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Later commits add only D0's patch picture (``flow/picture_cells.py``) and this record.
+
 Release 1.2 (commit 5d4bd07)
 ----------------------------
 

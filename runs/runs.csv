@@ -37,3 +37,4 @@ release-1.1,2026-12-26,8db6ca3,sign-off,1.25,0.1393,0.000,0.0090,334 tracks on 3
 release-1.2,2026-12-26,5d4bd07,sign-off,1.00,0.0105,0.000,0.0092,334 tracks on 330 edges,0,28706.1,"clean checkout, plain make signoff, exit 0: A0 PASS (29), B0 OPEN on its two tool rows (28 pass), C0 PASS (30); C0 figures as signoff5-c0"
 d0round1,2026-12-26,23242f7,eco,1.00,0.0051,0,0.0097,,0,28708.7,"D0 functional ECO on the database of c0round1: 21 gates and 2 scan flops added in fill sites, none moved; 25 nets with new pins and 4 neighbours routed again, 0 router markers; proved equal to D0's synthesis"
 signoff6-d0,2026-12-26,1e9b0c6,sign-off,1.00,0.0105,0.000,0.0092,334 tracks on 330 edges,0,28708.7,"D0 with --record: SIGNOFF PASS, 29 checks pass; frozen against C0 passes with 23 cells added, 0 moved, 52 nets routed again; IR 1.22% (VSS); power 144.2 mW"
+release-1.3,2026-12-26,866fdf4,sign-off,1.00,0.0105,0.000,0.0092,334 tracks on 330 edges,0,28708.7,"clean checkout, plain make signoff, exit 0 after 161 min: A0 PASS (29), B0 OPEN on its two tool rows (28 pass), C0 PASS (30), D0 PASS (30); DEFs equal to route21, c0round1 and d0round1; D0 figures as signoff6-d0"
