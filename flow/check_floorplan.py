@@ -5,7 +5,7 @@ import argparse
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 CELL_LEF = os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_L_1x_220121a.lef")
@@ -14,6 +14,7 @@ TAP = "TAPCELL_ASAP7_75t_L"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 TOP_SIGNAL_LAYER = "M7"
 TOLERANCE = 0.06
+TIE_CLASSES = ("CORE TIEHIGH", "CORE TIELOW")
 
 
 def read_settings(path):
@@ -399,7 +400,51 @@ def check_layers(checks, design, settings):
                   f"signals {settings['signal_layers']}, clocks {settings['clock_layers']}, no wire above {TOP_SIGNAL_LAYER}")
 
 
+def unused_spares(design, masters):
+    """Unused spares by name, with their masters: standard cells whose every input is on a tie cell's net
+    and whose every output is open (no net, or a net with no other pin)."""
+    components = design["components"]
+    nets = design["nets"]
+
+    def cell_class(inst):
+        return masters.get(components[inst]["master"], {}).get("class", "")
+
+    tie_nets = set()
+    candidates = set()
+    for name, net in nets.items():
+        insts = [inst for inst, _ in net["connections"] if inst != "PIN"]
+        if any(cell_class(inst) in TIE_CLASSES for inst in insts):
+            tie_nets.add(name)
+            candidates.update(inst for inst in insts if cell_class(inst) == "CORE")
+    pins = defaultdict(dict)
+    for name, net in nets.items():
+        for inst, pin in net["connections"]:
+            if inst in candidates:
+                pins[inst][pin] = name
+
+    spares = {}
+    for inst in candidates:
+        master_name = components[inst]["master"]
+        inputs = [pin for pin, shape in masters[master_name]["pins"].items() if shape["direction"] == "INPUT"]
+        outputs = [pin for pin, shape in masters[master_name]["pins"].items() if shape["direction"] == "OUTPUT"]
+        if not inputs or any(pins[inst].get(pin) not in tie_nets for pin in inputs):
+            continue
+        if all(pin not in pins[inst] or len(nets[pins[inst][pin]]["connections"]) == 1 for pin in outputs):
+            spares[inst] = master_name
+    return spares
+
+
+def spare_summary(spares):
+    """Count of unused spares with their masters, such as '2 (1 INVx1, 1 SDFHx1)'."""
+    if not spares:
+        return "0"
+    counts = Counter(re.sub(r"_ASAP7_75t_\w+$", "", master) for master in spares.values())
+    listed = ", ".join(f"{count} {master}" for master, count in sorted(counts.items(), key=lambda item: (-item[1], item[0])))
+    return f"{len(spares)} ({listed})"
+
+
 def check_chains(checks, design, settings, masters):
+    """Trace the scan chains and judge them. Returns each chain's flops in shift order."""
     components = design["components"]
     net_of = {}
     for name, net in design["nets"].items():
@@ -457,12 +502,16 @@ def check_chains(checks, design, settings, masters):
                     work.append(net_of[(inst, "Y")])
         return found
 
-    flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    # Unused spare flops sit in no chain until an ECO connects them.
+    spares = unused_spares(design, masters)
+    flops = {name for name, component in components.items()
+             if component["master"].startswith("SDFH") and name not in spares}
     chains = int(settings["core_chains"]) + 1
     pattern = " ".join(settings["first_stage_pattern"])
     pattern = re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$")
     problems = []
     lengths = []
+    orders = []
     chained = set()
     for chain in range(chains):
         start = port_net.get(f"scan_in[{chain}]")
@@ -470,6 +519,7 @@ def check_chains(checks, design, settings, masters):
         if start is None or end not in port_net:
             problems.append(f"chain {chain} has no scan_in or scan_out port")
             lengths.append(0)
+            orders.append([])
             continue
         order = []
         net = start
@@ -494,6 +544,7 @@ def check_chains(checks, design, settings, masters):
                 break
             net = net_of[(flop, "QN")]
         lengths.append(len(order))
+        orders.append(order)
         wanted_clock = "reg_clk" if chain == chains - 1 else "clk"
         for flop in order:
             root = clock_root(net_of.get((flop, "CLK"), ""))
@@ -512,7 +563,11 @@ def check_chains(checks, design, settings, masters):
         problems.append(f"{len(unswapped)} flops have no scan twin, such as {unswapped[0]}")
     note = f"{chains} chains, {min(core_lengths) if core_lengths else 0} to {max(core_lengths) if core_lengths else 0} " \
            f"clk flops each, {lengths[-1]} reg_clk flops in chain {chains - 1}"
-    checks.report("scan chains", problems, note)
+    left_out = f"unused spares left out: {spare_summary(spares)}"
+    checks.report("scan chains", problems, f"{note}, {left_out}")
+    if problems:
+        print(f"        {left_out}")
+    return orders
 
 
 def main():
