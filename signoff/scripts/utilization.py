@@ -8,7 +8,7 @@ from collections import Counter
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "flow"))
-from check_floorplan import read_lef, read_settings  # noqa: E402
+from check_floorplan import read_def, read_lef, read_settings, spare_summary, unused_spares  # noqa: E402
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 CELL_LEFS = [os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")]
@@ -130,14 +130,19 @@ def main(arguments):
     print(f"die        {die_width:.3f} x {die_height:.3f} um, {die_width * die_height:.1f} um2, aspect {aspect:.3f}")
     print(f"core       {core_width:.3f} x {core_height:.3f} um, {core_area:.1f} um2, aspect {core_width / core_height:.3f}")
 
-    # final layout
-    counted = sum(count for name, count in placed.items() if name in lef and kind(lef[name]) == "cell")
-    left_out = sum(count for name, count in placed.items() if name in lef and kind(lef[name]) == "left out")
-    cell_area = area(placed, lef, "cell")
-    macro_area = area(placed, lef, "macro")
+    # final layout, unused spares left out with the taps and fill
+    spares = unused_spares(read_def(arguments[0]), lef)
+    spare_area = area(Counter(spares.values()), lef, "cell")
+    logic = placed - Counter(spares.values())
+    counted = sum(count for name, count in logic.items() if name in lef and kind(lef[name]) == "cell")
+    left_out = sum(count for name, count in logic.items() if name in lef and kind(lef[name]) == "left out")
+    cell_area = area(logic, lef, "cell")
+    macro_area = area(logic, lef, "macro")
     final = 100.0 * (cell_area + macro_area) / core_area
     print(f"final      {counted} cells {cell_area:.1f} um2 (taps, fill and decap left out: {left_out} "
-          f"instances, {area(placed, lef, 'left out'):.1f} um2), macros {macro_area:.1f} um2")
+          f"instances, {area(logic, lef, 'left out'):.1f} um2), macros {macro_area:.1f} um2")
+    print(f"final      unused spares left out: {spare_summary(spares)}, {spare_area:.2f} um2, "
+          f"{100.0 * spare_area / core_area:.2f}% of the core")
     print(f"final      utilization {final:.2f}% of the core")
 
     # synthesized netlist
@@ -172,7 +177,7 @@ def main(arguments):
 if __name__ == "__main__":
     try:
         sys.exit(main(sys.argv[1:]))
-    except (Unreadable, OSError, ValueError, IndexError) as error:
+    except (Unreadable, OSError, ValueError, IndexError, KeyError) as error:
         print(f"utilization: {error}")
         print("utilization: FAIL")
         sys.exit(1)

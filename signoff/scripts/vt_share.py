@@ -1,9 +1,16 @@
 #!/usr/bin/env python3
 # usage: signoff/scripts/vt_share.py NETLIST.v|LAYOUT.def
 
+import os
 import re
 import sys
 from collections import Counter
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "flow"))
+from check_floorplan import PLATFORM, read_def, read_lef, spare_summary, unused_spares  # noqa: E402
+
+CELL_LEFS = [os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")]
 
 # ASAP7 names the threshold voltage in the cell name's last part.
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
@@ -59,11 +66,55 @@ def verilog_masters(path):
     return masters
 
 
+def verilog_design(path):
+    """Cells and the pins on each net of a flat netlist, in the form that the DEF reader gives. A net that is a
+    port, or a bit of one, or is assigned, gets a connection to the outside."""
+    with open(path) as file:
+        text = re.sub(r"/\*.*?\*/|//[^\n]*", "", file.read(), flags=re.DOTALL)
+    components = {}
+    nets = {}
+    ports = set()
+    assigned = set()
+    for statement in text.split(";"):
+        statement = statement.strip()
+        words = statement.split()
+        if not words or words[0] in ("module", "endmodule", "wire"):
+            continue
+        if words[0] in ("input", "output", "inout"):
+            ports.update(word.strip(",") for word in words[1:] if not word.startswith("["))
+            continue
+        if words[0] == "assign":
+            assigned.update(net_name(token) for token in re.findall(r"\\\S+\s|[A-Za-z_][\w$]*(?:\[\d+\])?", statement[6:]))
+            continue
+        match = re.match(r"([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$", statement, re.DOTALL)
+        if not match:
+            raise Unreadable(f"{path}: can't read the statement '{statement[:60]}'")
+        inst = net_name(match.group(2))
+        components[inst] = {"master": match.group(1)}
+        for pin, token in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)", match.group(3)):
+            if token:
+                nets.setdefault(net_name(token), {"connections": []})["connections"].append((inst, pin))
+    for name, net in nets.items():
+        if name in assigned or re.sub(r"\[\d+\]$", "", name) in ports:
+            net["connections"].append(("PIN", name))
+    return {"components": components, "nets": nets}
+
+
+def net_name(token):
+    token = token.strip()
+    return token[1:] if token.startswith("\\") else token
+
+
 def main(arguments):
     if len(arguments) != 1:
         raise Unreadable("usage: vt_share.py NETLIST.v|LAYOUT.def")
     path = arguments[0]
-    masters = def_masters(path) if path.endswith(".def") else verilog_masters(path)
+    layout = path.endswith(".def")
+    masters = def_masters(path) if layout else verilog_masters(path)
+
+    # Unused spares hold no logic until an ECO connects them.
+    spares = unused_spares(read_def(path) if layout else verilog_design(path), read_lef(CELL_LEFS))
+    masters -= Counter(spares.values())
 
     counts = Counter()
     left_out = 0
@@ -83,6 +134,7 @@ def main(arguments):
         raise Unreadable(f"{path} holds no ASAP7 standard cells")
 
     print(f"cells      {cells} counted, {left_out} taps, fill, decap and macros left out")
+    print(f"cells      unused spares left out: {spare_summary(spares)}")
     for flavour in FLAVOURS.values():
         print(f"{flavour:<10} {counts[flavour]:>7} cells {100.0 * counts[flavour] / cells:6.2f}%")
     share = 100.0 * counts["SLVT"] / cells
@@ -97,7 +149,7 @@ def main(arguments):
 if __name__ == "__main__":
     try:
         sys.exit(main(sys.argv[1:]))
-    except (Unreadable, OSError, ValueError) as error:
+    except (Unreadable, OSError, ValueError, KeyError) as error:
         print(f"vt_share: {error}")
         print("vt_share: FAIL")
         sys.exit(1)
