@@ -1,5 +1,6 @@
 # usage: [FLOW_BUILD=build/flow] openroad -no_splash -exit signoff/scripts/clock_tree.tcl
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 # The SDC takes its own A0 period, not the flow's B0 one.
 unset clk_period
@@ -44,6 +45,32 @@ read_def $build/final/tilcara.def
 read_spef $build/final/tilcara.spef
 set clock_tree_built 1
 read_sdc constraints/tilcara_func.sdc
+
+# Every clock pin of a flop or clock gate must be a sink of clk or reg_clk,
+# unless its cell is an unused spare with its clock tied off.
+set spares [unused_spares]
+puts "spares     unused spares left out: [spare_summary $spares]"
+lassign [register_clock_pins $spares] flop_pins gate_pins
+set sinks {flops,clk 0 flops,reg_clk 0 gates,clk 0 gates,reg_clk 0}
+set unclocked {}
+foreach {kind pins} [list flops $flop_pins gates $gate_pins] {
+    foreach pin $pins {
+        set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+        if {"clk" in $clocks} {
+            dict incr sinks $kind,clk
+        } elseif {"reg_clk" in $clocks} {
+            dict incr sinks $kind,reg_clk
+        } else {
+            lappend unclocked [get_full_name $pin]
+        }
+    }
+}
+puts [format "sinks      %d flops on clk and %d on reg_clk, %d clock gates on clk and %d on reg_clk, %d clock pins on neither" \
+    [dict get $sinks flops,clk] [dict get $sinks flops,reg_clk] [dict get $sinks gates,clk] [dict get $sinks gates,reg_clk] \
+    [llength $unclocked]]
+if {[llength $unclocked]} {
+    miss "[llength $unclocked] clock pins are on neither clk nor reg_clk: [join [lrange $unclocked 0 4] {, }]"
+}
 
 # Rising clock arrival at a pin, midway between early and late as the SDC's
 # helper takes it. The command goes in as a list, because a braced script
