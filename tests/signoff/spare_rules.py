@@ -17,7 +17,7 @@ sys.path.insert(0, os.path.join(ROOT, "signoff", "scripts"))
 from check_floorplan import CELL_LEF, read_def, read_lef, spare_summary, unused_spares  # noqa: E402
 from vt_share import main as vt_share, verilog_design  # noqa: E402
 
-# cell, master, pins as (pin, net); None leaves a pin open
+# cell, master and its connected pins as (pin, net); the other pins are open
 CELLS = [
     ("tie_low", "TIELOx1_ASAP7_75t_L", [("L", "tie_low_net")]),
     ("tie_high", "TIEHIx1_ASAP7_75t_L", [("H", "tie_high_net")]),
