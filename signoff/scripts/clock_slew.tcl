@@ -136,12 +136,12 @@ foreach scene $scenes {
             set worst $group_worst
         }
     }
-    set note [expr {$scene eq "typical" ? [format "bar %.0f ps, %d pins over" $bar [llength $over]] : "for information"}]
+    set note [expr {$scene eq "typical" ? [format "bar %g ps, %d pins over" $bar [llength $over]] : "for information"}]
     puts [format "worst      %s %.1f ps at %s, %s" [dict get $scene_names $scene] {*}$worst $note]
 }
 
 if {[llength $over]} {
-    puts [format "miss       %d clock pins over %.0f ps at TT: %s" [llength $over] $bar [join [lrange $over 0 4] {, }]]
+    puts [format "miss       %d clock pins over %g ps at TT: %s" [llength $over] $bar [join [lrange $over 0 4] {, }]]
     puts "clock_slew: FAIL"
     exit 1
 }
