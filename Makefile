@@ -226,14 +226,17 @@ $(eval $(call revision_views,$(BUILD),$(A0_PERIOD)))
 $(eval $(call revision_views,$(B0_BUILD),$(B0_PERIOD)))
 $(eval $(call revision_views,$(C0_BUILD),$(C0_PERIOD)))
 $(eval $(call revision_views,$(D0_BUILD),$(C0_PERIOD)))
+$(eval $(call revision_views,$(E0_BUILD),$(C0_PERIOD)))
 $(BUILD)/final.odb: $(FINAL)/tilcara.def ;
 
-.PHONY: views-b0 views-c0 views-d0 check-models check-models-b0 check-models-c0 check-models-d0 reset-xcheck-b0 \
-	scan-shift-b0 reset-xcheck-c0 scan-shift-c0 reset-xcheck-d0 scan-shift-d0
+.PHONY: views-b0 views-c0 views-d0 views-e0 check-models check-models-b0 check-models-c0 check-models-d0 \
+	check-models-e0 reset-xcheck-b0 scan-shift-b0 reset-xcheck-c0 scan-shift-c0 reset-xcheck-d0 scan-shift-d0 \
+	reset-xcheck-e0 scan-shift-e0
 views: $(call revision_view_files,$(BUILD))
 views-b0: $(call revision_view_files,$(B0_BUILD))
 views-c0: $(call revision_view_files,$(C0_BUILD))
 views-d0: $(call revision_view_files,$(D0_BUILD))
+views-e0: $(call revision_view_files,$(E0_BUILD))
 
 # The Liberty models at SS and FF against the block's own timing at the same
 # corner: the block in a session of its own, then the model in a wrapper.
@@ -258,6 +261,8 @@ check-models-c0: $(foreach corner,$(MODEL_CHECK_CORNERS),$(C0_BUILD)/views/tilca
 	$(call model_check,$(C0_BUILD),$(C0_PERIOD))
 check-models-d0: $(foreach corner,$(MODEL_CHECK_CORNERS),$(D0_BUILD)/views/tilcara_$(corner).lib)
 	$(call model_check,$(D0_BUILD),$(C0_PERIOD))
+check-models-e0: $(foreach corner,$(MODEL_CHECK_CORNERS),$(E0_BUILD)/views/tilcara_$(corner).lib)
+	$(call model_check,$(E0_BUILD),$(C0_PERIOD))
 
 # GDS, merged by KLayout from the final DEF and the cells' layouts
 gds: $(FINAL)/tilcara.gds
@@ -394,6 +399,14 @@ reset-xcheck-d0: $(D0_FINAL)/tilcara.v $(D0_SRC)/design_files.f
 scan-shift-d0: $(D0_FINAL)/tilcara.v $(D0_LOGS)/scan_stitch.log
 	@$(MAKE) --no-print-directory scan-shift-final XSIM_FINAL_NETLIST=$(D0_FINAL)/tilcara.v XSIM_BUILD=build/scripts-d0 \
 	XSIM_FLOW=$(D0_BUILD)
+
+# E0's with D0's package and E0's copy of D0's stitch record
+reset-xcheck-e0: $(E0_FINAL)/tilcara.v $(D0_SRC)/design_files.f
+	@$(MAKE) --no-print-directory reset-xcheck-final XSIM_FINAL_NETLIST=$(E0_FINAL)/tilcara.v XSIM_BUILD=build/scripts-e0 \
+	XSIM_PACKAGE=$(D0_SRC)/rtl/tilcara_pkg.sv
+scan-shift-e0: $(E0_FINAL)/tilcara.v $(E0_LOGS)/scan_stitch.log
+	@$(MAKE) --no-print-directory scan-shift-final XSIM_FINAL_NETLIST=$(E0_FINAL)/tilcara.v XSIM_BUILD=build/scripts-e0 \
+	XSIM_FLOW=$(E0_BUILD)
 
 OWN_CHECKS := check-utilization check-vt-share check-clock-tree check-models \
 	b0-equivalence check-floorplan-b0 check-vt-share-b0 check-models-b0 reset-xcheck-b0 scan-shift-b0 \

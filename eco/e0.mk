@@ -13,7 +13,7 @@ E0_FINAL := $(E0_BUILD)/final
 E0_SCRIPTS := eco/eco.tcl eco/c0/c0.tcl eco/d0/d0.tcl eco/e0/e0.tcl $(B0_SETTINGS)
 E0_ENV = FLOW_BUILD=$(C0_A0) FLOW_C0_BUILD=$(D0_C0) FLOW_D0_BUILD=$(E0_D0) FLOW_E0_BUILD=$(E0_BUILD)
 
-.PHONY: e0 e0-equivalence e0-spares check-floorplan-e0 check-vt-share-e0 check-utilization-e0 check-chains-e0 \
+.PHONY: e0 e0-equivalence e0-equivalence-moved-bit e0-spares check-floorplan-e0 check-vt-share-e0 check-utilization-e0 check-chains-e0 \
 	check-clock-tree-e0 check-clock-slew-e0 picture-e0
 
 e0: $(E0_FINAL)/tilcara.def $(E0_FINAL)/tilcara.gds
@@ -102,6 +102,24 @@ $(E0_EQ)/round1.pass: $(E0_EQ)/in/synth.v $(E0_EQ)/in/placed.v $(EQ_TEMPLATES)
 	@start=$$(date +%s); ($(call EQ_RUN,$(E0_EQ),placed)) && \
 	echo "e0 equivalence round1: $$(( $$(date +%s) - start )) s" | tee -a $(E0_LOGS)/times.txt
 	@touch $@
+
+# The same proof on a copy of the round's netlist in which bit 8 of the
+# field is moved to the TIEHI of its pair (ID bits 15:8 reading 0x03) must
+# fail, which shows that the proof sees the field. The target passes only
+# on that failure.
+E0_EQ_MOVED := $(E0_BUILD)/equivalence-moved-bit
+e0-equivalence-moved-bit: SLOW_LIBRARIES += $(B0_VT_LIBRARIES)
+e0-equivalence-moved-bit: $(E0_EQ)/in/synth.v $(E0_EQ)/in/placed.v $(EQ_TEMPLATES)
+	@rm -rf $(E0_EQ_MOVED) && mkdir -p $(E0_EQ_MOVED)/in
+	cp $(E0_EQ)/in/synth.v $(E0_EQ_MOVED)/in/synth.v
+	sed -e 's|^\( *TIEHIx1_ASAP7_75t_L \\u_regs.revision_8_high  \)();|\1(.H(\\u_regs.revision_net_8_tie ));|' \
+	    -e 's|^\( *TIELOx1_ASAP7_75t_L \\u_regs.revision_8_low  \)(.L(\\u_regs.revision_net_8_tie ));|\1();|' \
+	    $(E0_EQ)/in/placed.v > $(E0_EQ_MOVED)/in/placed.v
+	@test $$(diff $(E0_EQ)/in/placed.v $(E0_EQ_MOVED)/in/placed.v | grep -c '^>') -eq 2 || \
+	{ echo "e0: the copy does not move bit 8 of the field"; exit 1; }
+	@$(call EQ_JOB,placed,$(E0_EQ_MOVED)/placed.yaml,free)
+	@if ($(call EQ_RUN,$(E0_EQ_MOVED),placed)); then echo "e0: the proof passed with bit 8 moved"; exit 1; fi; \
+	grep -h 'Verdict' $(E0_EQ_MOVED)/placed.out | head -1
 
 # the spare map, committed with the record
 e0-spares: $(E0_FINAL)/tilcara.def eco/e0/spare_map.py

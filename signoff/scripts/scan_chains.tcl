@@ -38,21 +38,64 @@ if {[dict size $lengths] != $chains} {
 }
 
 # Every register of the netlist must be a scan flop, and the chains must
-# hold all of them.
+# hold all of them but the unused spares. A spare is told by its
+# connections: every input on a tie cell's net and QN driving nothing.
 set scan_flops 0
 set other_registers [dict create]
+set flops {}
+set tie_nets [dict create]
+set uses [dict create]
 set file [open $netlist]
+set statement ""
 while {[gets $file line] >= 0} {
-    if {![regexp {^\s*((DFF|SDF|DHL|DLL)\S*_ASAP7_75t_\S+)\s} $line -> cell]} {
+    append statement " " $line
+    if {![string match "*;" [string trimright $line]]} {
         continue
     }
-    if {[string match SDFH* $cell]} {
-        incr scan_flops
-    } else {
-        dict incr other_registers $cell
+    set text $statement
+    set statement ""
+    if {![regexp {^\s*(\S+_ASAP7_75t_\S+)\s+(\S+)\s*\((.*)\)\s*;\s*$} $text -> cell name body]} {
+        continue
+    }
+    set pins [dict create]
+    foreach {match pin net} [regexp -all -inline {\.(\w+)\(\s*([^()]*?)\s*\)} $body] {
+        dict set pins $pin $net
+        if {$net ne ""} {
+            dict incr uses $net
+        }
+    }
+    if {[regexp {^TIE(LO|HI)} $cell]} {
+        foreach net [dict values $pins] {
+            dict set tie_nets $net 1
+        }
+    }
+    if {[regexp {^(DFF|SDF|DHL|DLL)} $cell]} {
+        if {[string match SDFH* $cell]} {
+            incr scan_flops
+            lappend flops [list $name $pins]
+        } else {
+            dict incr other_registers $cell
+        }
     }
 }
 close $file
+
+set unused_spares 0
+foreach flop $flops {
+    lassign $flop name pins
+    set spare 1
+    foreach pin {CLK D SE SI} {
+        if {![dict exists $pins $pin] || ![dict exists $tie_nets [dict get $pins $pin]]} {
+            set spare 0
+        }
+    }
+    if {[dict exists $pins QN] && [dict get $pins QN] ne "" && [dict get $uses [dict get $pins QN]] > 1} {
+        set spare 0
+    }
+    incr unused_spares $spare
+}
+puts "scan_chains: unused spares left out: $unused_spares scan flops"
+set scan_flops [expr {$scan_flops - $unused_spares}]
 
 if {[dict size $other_registers] > 0} {
     puts stderr "scan_chains: registers outside the chains in $netlist: $other_registers"
