@@ -1,5 +1,11 @@
 # Unused spares and register clock pins, for the own checks on a loaded block
 
+# The database keeps the DEF's escaped brackets in a name, and the timer's
+# names have none, so cells are looked up by the timer's form.
+proc cell_name {inst} {
+    string map {\\[ [ \\] ]} [$inst getName]
+}
+
 # An unused spare is a standard cell (no macro, tap or fill) whose every input
 # is on a tie cell's net and whose every output is open. Tie cells are none.
 # Returns the spares' names with their masters.
@@ -21,7 +27,7 @@ proc unused_spares {} {
     foreach net [dict values $tie_nets] {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            set name [$inst getName]
+            set name [cell_name $inst]
             if {[dict exists $seen $name] || [[$inst getMaster] getType] ne "CORE"} {
                 continue
             }
@@ -84,7 +90,7 @@ proc register_clock_pins {spares} {
     set gates {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
-        if {[dict exists $gate_pins $master] && $master ni $::macro_masters && ![dict exists $spares [$inst getName]]} {
+        if {[dict exists $gate_pins $master] && $master ni $::macro_masters && ![dict exists $spares [cell_name $inst]]} {
             lappend gates [sta::find_pin [$inst getName]/[dict get $gate_pins $master]]
         }
     }

@@ -6,6 +6,7 @@ import argparse
 import contextlib
 import io
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -22,8 +23,8 @@ CELLS = [
     ("tie_low", "TIELOx1_ASAP7_75t_L", [("L", "tie_low_net")]),
     ("tie_high", "TIEHIx1_ASAP7_75t_L", [("H", "tie_high_net")]),
     ("spare_inv", "INVx1_ASAP7_75t_L", [("A", "tie_low_net")]),
-    ("spare_flop", "SDFHx1_ASAP7_75t_L", [("CLK", "tie_low_net"), ("D", "tie_low_net"), ("SE", "tie_low_net"),
-                                          ("SI", "tie_low_net"), ("QN", "lone_net")]),
+    ("spare[2].flop", "SDFHx1_ASAP7_75t_L", [("CLK", "tie_low_net"), ("D", "tie_low_net"), ("SE", "tie_low_net"),
+                                             ("SI", "tie_low_net"), ("QN", "lone_net")]),
     ("spare_nand", "NAND2x1_ASAP7_75t_L", [("A", "tie_high_net"), ("B", "tie_low_net")]),
     ("driving_inv", "INVx1_ASAP7_75t_L", [("A", "tie_low_net"), ("Y", "logic_net")]),
     ("port_inv", "INVx1_ASAP7_75t_L", [("A", "tie_low_net"), ("Y", "y")]),
@@ -38,7 +39,7 @@ CELLS = [
     ("fill", "FILLER_ASAP7_75t_L", []),
 ]
 PORTS = [("clk", "INPUT"), ("y", "OUTPUT")]
-SPARES = {"spare_inv": "INVx1_ASAP7_75t_L", "spare_flop": "SDFHx1_ASAP7_75t_L", "spare_nand": "NAND2x1_ASAP7_75t_L"}
+SPARES = {"spare_inv": "INVx1_ASAP7_75t_L", "spare[2].flop": "SDFHx1_ASAP7_75t_L", "spare_nand": "NAND2x1_ASAP7_75t_L"}
 UNCLOCKED = ["open_flop/CLK"]
 
 
@@ -52,17 +53,25 @@ def nets():
     return pins
 
 
+def def_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
+
+
 def write_def(path):
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN spare_rules ;",
              "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 20000 10000 ) ;", f"COMPONENTS {len(CELLS)} ;"]
     for index, (cell, master, _) in enumerate(CELLS):
-        lines.append(f"    - {cell} {master} + PLACED ( {1620 * index} 1080 ) N ;")
+        lines.append(f"    - {def_name(cell)} {master} + PLACED ( {1620 * index} 1080 ) N ;")
     lines += ["END COMPONENTS", f"PINS {len(PORTS)} ;"]
     for port, direction in PORTS:
         lines.append(f"    - {port} + NET {port} + DIRECTION {direction} + USE SIGNAL ;")
     lines += ["END PINS", f"NETS {len(nets())} ;"]
     for net, pins in nets().items():
-        lines.append(f"    - {net} " + " ".join(f"( {cell} {pin} )" for cell, pin in pins) + " + USE SIGNAL ;")
+        lines.append(f"    - {net} " + " ".join(f"( {def_name(cell)} {pin} )" for cell, pin in pins) + " + USE SIGNAL ;")
     lines += ["END NETS", "END DESIGN"]
     with open(path, "w") as file:
         file.write("\n".join(lines) + "\n")
@@ -75,7 +84,7 @@ def write_verilog(path):
     for cell, master, connections in CELLS:
         if not master.startswith("FILLER"):
             pins = ", ".join(f".{pin}({net})" for pin, net in connections)
-            lines.append(f"  {master} {cell} ({pins});")
+            lines.append(f"  {master} {verilog_name(cell)} ({pins});")
     lines.append("endmodule")
     with open(path, "w") as file:
         file.write("\n".join(lines) + "\n")
@@ -110,18 +119,18 @@ read_def {layout}
 create_clock -name clk -period 1000 [get_ports clk]
 set_propagated_clock [all_clocks]
 set spares [unused_spares]
-puts "spares [lsort [dict keys $spares]]"
+puts "spares [join [lsort [dict keys $spares]]]"
 puts "summary [spare_summary $spares]"
 lassign [register_clock_pins $spares] flops gates
-puts "flops [lsort [lmap pin $flops {{get_full_name $pin}}]]"
-puts "gates [lsort [lmap pin $gates {{get_full_name $pin}}]]"
+puts "flops [join [lsort [lmap pin $flops {{get_full_name $pin}}]]]"
+puts "gates [join [lsort [lmap pin $gates {{get_full_name $pin}}]]]"
 set unclocked {{}}
 foreach pin [concat $flops $gates] {{
     if {{![llength [get_property $pin clocks]]}} {{
         lappend unclocked [get_full_name $pin]
     }}
 }}
-puts "unclocked [lsort $unclocked]"
+puts "unclocked [join [lsort $unclocked]]"
 """
 
 
