@@ -97,12 +97,15 @@ def main():
     os.makedirs(work, exist_ok=True)
     results = Results()
 
-    # copies
+    # copies, with the netlist where there is one
+    netlist = os.path.exists(source["netlist"])
+    if not netlist:
+        print(f"      no netlist at {source['netlist']}, so the Vt share of the netlist is left out")
     if arguments.add_cluster:
-        base = make_copy(work, "base", source, ["--add-cluster", "--connect", "none"], netlist=True)
+        base = make_copy(work, "base", source, ["--add-cluster", "--connect", "none"], netlist)
     else:
-        base = make_copy(work, "base", source, ["--connect", "none"], netlist=True)
-    connected = make_copy(work, "connected", base, [], netlist=True)
+        base = make_copy(work, "base", source, ["--connect", "none"], netlist)
+    connected = make_copy(work, "connected", base, [], netlist)
     match = find(connected["log"], r"connect_spare: (\S+) CLK on .* in front of (\S+)")
     spare, member = match.group(1), match.group(2)
     unchained = make_copy(work, "unchained", base, ["--spare", spare, "--connect", "clock"])
@@ -139,29 +142,33 @@ def main():
                             os.path.join(work, f"{name}_utilization.log"))
         cells = find(lines, r"^final +(\d+) cells")
         figures[name, "utilization"] = (status, int(cells.group(1)) if cells else None, spares_left_out(lines))
-        for kind in ("def", "netlist"):
+        for kind in ("def", "netlist") if netlist else ("def",):
             status, lines = run([sys.executable, os.path.join(SCRIPTS, "vt_share.py"), copy[kind]],
                                 os.path.join(work, f"{name}_vt_share_{kind}.log"))
             cells = find(lines, r"^cells +(\d+) counted")
             figures[name, f"vt share of the {kind}"] = (status, int(cells.group(1)) if cells else None, spares_left_out(lines))
-    for check in ("utilization", "vt share of the def", "vt share of the netlist"):
+    for check in ("utilization", "vt share of the def") + (("vt share of the netlist",) if netlist else ()):
         before, after = figures["base", check], figures["connected", check]
         results.expect(f"{check}: the spare is counted once connected",
                        before[0] == after[0] == 0 and after[1] == before[1] + 1 and after[2] == before[2] - 1,
                        f"{before[1]} to {after[1]} cells, {before[2]} to {after[2]} spares")
 
-    # Wrong inputs: the final netlist for the synthesized one, and the netlist with every cell made SLVT.
-    status, lines = run([sys.executable, os.path.join(SCRIPTS, "utilization.py"), connected["def"], connected["netlist"]],
-                        os.path.join(work, "connected_utilization_final_netlist.log"))
-    results.expect("utilization: the final netlist in the place of the synthesized one fails",
-                   status == 1 and find(lines, r"^miss +starting utilization"))
-    slvt = os.path.join(work, "connected", "final", "tilcara_slvt.v")
-    with open(connected["netlist"]) as inputs, open(slvt, "w") as output:
+    # wrong inputs: a square die, and every LVT cell made SLVT
+    square = os.path.join(work, "connected", "final", "tilcara_square.def")
+    slvt = os.path.join(work, "connected", "final", "tilcara_slvt.def")
+    with open(connected["def"]) as inputs, open(square, "w") as first, open(slvt, "w") as second:
         for line in inputs:
-            output.write(line.replace("_ASAP7_75t_L ", "_ASAP7_75t_SL "))
+            if line.startswith("DIEAREA"):
+                first.write(re.sub(r"\( (\d+) (\d+) \) \( (\d+) (\d+) \)", r"( \1 \2 ) ( \3 \3 )", line))
+            else:
+                first.write(line)
+            second.write(line.replace("_ASAP7_75t_L ", "_ASAP7_75t_SL "))
+    status, lines = run([sys.executable, os.path.join(SCRIPTS, "utilization.py"), square, synth],
+                        os.path.join(work, "connected_utilization_square.log"))
+    results.expect("utilization: a square die fails", status == 1 and find(lines, r"^miss +die aspect"))
     status, lines = run([sys.executable, os.path.join(SCRIPTS, "vt_share.py"), slvt],
                         os.path.join(work, "connected_vt_share_slvt.log"))
-    results.expect("vt share: a netlist of SLVT cells fails", status == 1 and find(lines, r"^miss +SLVT share"))
+    results.expect("vt share: a layout of SLVT cells fails", status == 1 and find(lines, r"^miss +SLVT share"))
 
     if arguments.no_timer:
         print(f"{results.passed} passed, {results.failed} failed")
