@@ -28,7 +28,8 @@ include eco/d0.mk
 include eco/e0.mk
 
 .PHONY: synth floorplan place report equivalence early check-floorplan picture ci-flow clean-flow FORCE units function model ci signoff \
-	cts route final gds full check-utilization check-vt-share check-clock-tree picture-final doc-picture views paths
+	cts route final gds full check-utilization check-vt-share check-clock-tree picture-final doc-picture views paths \
+	spare-rules
 
 # A stage is redone when the content of its inputs changes, not their dates:
 # each stamp holds the sums of the inputs and is rewritten only when they differ.
@@ -412,29 +413,39 @@ OWN_CHECKS := check-utilization check-vt-share check-clock-tree check-models \
 	b0-equivalence check-floorplan-b0 check-vt-share-b0 check-models-b0 reset-xcheck-b0 scan-shift-b0 \
 	c0-equivalence check-floorplan-c0 check-vt-share-c0 check-models-c0 reset-xcheck-c0 scan-shift-c0 \
 	d0-equivalence check-floorplan-d0 check-vt-share-d0 check-utilization-d0 check-chains-d0 check-clock-tree-d0 \
-	check-models-d0 reset-xcheck-d0 scan-shift-d0
+	check-models-d0 reset-xcheck-d0 scan-shift-d0 \
+	e0-equivalence e0-equivalence-moved-bit check-floorplan-e0 check-vt-share-e0 check-utilization-e0 check-chains-e0 \
+	check-clock-tree-e0 check-clock-slew-e0 check-models-e0 reset-xcheck-e0 scan-shift-e0
 
 # The whole sign-off: A0 to GDS with its views, B0 and C0 through their ECO
 # rounds with their views (C0 after its plan), D0 by its functional ECO on
-# C0 with its views, the reset and scan scripts on every netlist, the
-# project's own checks, and the sign-off command on each revision. Every
-# step runs, and any failure fails the target.
+# C0 and E0 by its spare-cell ECO on D0, each with its views, the reset and
+# scan scripts on every netlist, the project's own checks, and the sign-off
+# command on each revision. Every step runs, and any failure fails the
+# target.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/tilcara
 SIGNOFF_OUT_B0 := build/signoff/tilcara_b0
 SIGNOFF_OUT_C0 := build/signoff/tilcara_c0
 SIGNOFF_OUT_D0 := build/signoff/tilcara_d0
-signoff: full b0 views-b0 c0-plan c0 views-c0 d0-synth d0 views-d0 reset-xcheck scan-shift reset-xcheck-final scan-shift-final
+SIGNOFF_OUT_E0 := build/signoff/tilcara_e0
+signoff: full b0 views-b0 c0-plan c0 views-c0 d0-synth d0 views-d0 e0 views-e0 reset-xcheck scan-shift reset-xcheck-final \
+	scan-shift-final
 	@status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	signoff run signoff/tilcara.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tilcara_b0.toml --out $(SIGNOFF_OUT_B0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tilcara_c0.toml --out $(SIGNOFF_OUT_C0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tilcara_d0.toml --out $(SIGNOFF_OUT_D0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/tilcara_e0.toml --out $(SIGNOFF_OUT_E0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
+# the unused-spare rule of the own checks on a small hand-made block
+spare-rules:
+	python3 tests/signoff/spare_rules.py
+
 # the CI run: every step, then the count of passed and failed steps
-CI_STEPS ?= units function+d0-function ci-flow reset-xcheck scan-shift
+CI_STEPS ?= units function+d0-function ci-flow reset-xcheck scan-shift spare-rules
 ci:
 	bash scripts/run_ci.sh $(CI_STEPS)
 

@@ -278,6 +278,41 @@ D0 adds ``STATUS`` bits 4 and 5 for ignored ``COMMAND`` and ``KEY_INSTALL`` writ
      - The model sets the bits for every ``COMMAND`` and ``KEY_INSTALL`` whose outcome the testbench knows, and clears them on ``STATUS`` writes and core resets.
      - every ``STATUS`` read in every run of D0's testbench, checked against the model
 
+Review of revision E0
+---------------------
+
+E0 adds to D0 spare clusters and a revision field that metal can set, and changes no function (specification, section E0 revision). These findings concern that change. The round and its checks are recorded in ``runs/e0_eco.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E0-1
+     - About 50 clusters spread over the die make the incremental route run everywhere. The router moves neighbours and clock trunks whatever their wire type, so a path that D0 left at its 5 ps setup aim can read below zero with no changed net on it, and ``[frozen]`` without ``clock_tree`` does not see a tree change.
+     - moderate
+     - Every other net is held as special wiring while the new nets are routed, where that works, and otherwise the nets routed again are listed. The whole block is timed again on extracted wires, every failing end is repaired, each clock sink's arrival is compared with D0's, and ``[frozen]`` keeps ``clock_tree``.
+     - E0's round record (``runs/e0_eco.rst``: nets routed again, sink arrivals against D0, setup and hold before and after); sign-off's ``frozen`` and ``slack`` checks (run ``signoff7-e0``)
+   * - E0-2
+     - The chain, clock-tree and clock-slew checks would leave spares out by name. In E1 a spare flop taken into use keeps its name, so its clock pin and its place in a chain would go unchecked.
+     - moderate
+     - A cell counts as an unused spare from its connections (inputs on a spare tie net, outputs open), and each check's log gives how many it left out.
+     - each check run once on a copy of E0's DEF in which one spare flop is connected to a clock leaf and a chain, and seen to take it in (``runs/e0_eco.rst``)
+   * - E0-3
+     - The plan kept ``dont_touch`` on every spare through every later ECO, so E1's first connection of a spare flop's clock would be refused.
+     - minor
+     - Only unused spares carry ``dont_touch``. A later ECO clears it on each spare that it takes into use, and the spare map records the change.
+     - integration notes, section Metal-only changes; tested in E1's round (not yet run)
+   * - E0-4
+     - A 30 um grid over the rows left after macros, halos and the meter band gives about 25 clusters, and the 25 um bound held only as a straight line. Cells just above the south macro blocks are at least 26 um from any allowed site across the band.
+     - minor
+     - A staggered grid of 25 um, from the routed-distance bound, with extra clusters along both edges of the band, at both ends of each macro channel and beside the cells left more than 30 um away. That came to 62 clusters and 744 cells, more than the 35 to 50 clusters expected, and the worst routed distance is given by region (29.7, 29.9 and 29.6 um).
+     - the spare map and the distance figures in ``runs/e0_eco.rst``; specification, section E0 revision
+
 Reset requirements and their tests
 ----------------------------------
 

@@ -223,3 +223,25 @@ Power and supply
      - 144.2 mW at 1 GHz (sign-off run ``signoff6-d0``); static IR drop 1.22% (VSS), 0.93% (VDD)
 
 The block's supply pins are on M9, and it uses M1 to M7 for signals. The chip must feed each rail at its bumps, one every 50 um, as the IR-drop analysis assumes. That analysis puts the VSS bumps 25 um from the VDD ones in both axes and centres the pattern on the die (see the specification's power grid section). The feed points are listed in ``signoff/tilcara.sources.toml``, which ``signoff/scripts/bump_sources.py`` writes from the final DEF: the points where each rail's M9 straps cross a 16 um pad at each bump. The worst drop, 1.22% on VSS at C0, was read with that map, so a bump map that leaves a macro block farther from either rail needs the analysis again. The block holds the whole 2% static drop budget at its flat level, so the chip's own grid above it must add no drop of its own at the block's pins, or the budget must be shared out again.
+
+Metal-only changes
+------------------
+
+E0 leaves spare clusters and a revision field in the layout (specification, section E0 revision), so that the next change can be made in the metal and via masks alone, on E0's final database. The spare map (``runs/e0_spares.txt``, written by ``eco/e0/spare_map.py``) gives each spare's master, cluster, place, tie net and state. We take the spares nearest to the logic that they join.
+
+A spare gate is taken into use by clearing its ``dont_touch`` first, then moving its inputs from the cluster's tie net to their new nets and connecting its output. The flag must go first, because a ``dont_touch`` flop blocks the connection of its clock (design review, finding E0-3), and gates are handled the same way. The cluster's other spares stay on its ``TIELO``.
+
+A spare flop takes its ``CLK`` from a ``clk`` leaf near it, an ungated leaf for logic on the ungated clock or the unit's gated leaf for logic behind a clock gate, and its ``SE`` from a flop on that leaf, as D0's two flops took both from ``u_regs.reset_seen``. It joins a scan chain between two members of one chain. The member before it drives its ``SI``, and its ``QN`` drives the ``SI`` of the member after. A ``clk`` flop goes into one of chains 0 to 14, which hold 746 or 747 flops since D0, so it goes into a chain of 746 to keep the chains within one flop of each other. The stitch record is then written again in its usual form, for the scan-shift script. Note that the flop becomes a new sink of the clock tree. Where the sign-off's ``[frozen]`` keeps the clock tree, it counts that sink as a change, so the flop is named among the check's exceptions with its reason. E0's own configuration names every spare flop (``spare_*_flop``) there, because the check counts an added flop as a change even with its clock pin tied low. A change made on E0 starts from E0's DEF, where the spares already stand, so its configuration names only the flops that it takes into use, and never E0's pattern, which would hide them.
+
+A revision bit is moved within its pair. The AO22 of the bit has its ``A2`` input disconnected from one tie cell's net and connected to the other's, so only wiring and vias change. The two cells of a pair sit within a few um of each other beside the AO22. For revision 0x03, for example, bit 8's ``A2`` moves from its ``TIELO`` to its ``TIEHI``, and ``ID`` then reads 0x51490303.
+
+The spare map is written again by the same script, given E0's map as the earlier one (``eco/e0/spare_map.py FINAL_DEF OUT_MAP runs/e0_spares.txt``), which marks every spare that is no longer unused as used, and committed with the change. A spare taken into use keeps its name, so only the map and the cell's connections show that it is used.
+
+Such a change must run again:
+
+* the ECO round's own timing at SS, TT and FF in both modes
+* equivalence of the round's netlist with the new synthesis
+* the chain, clock-tree, clock-slew, utilization and Vt-share checks, which take in a spare as soon as its connections change
+* the reset and scan scripts on the new netlist and stitch record
+* the views and their model check
+* sign-off, with ``[frozen]`` against E0's final DEF keeping ``base_layers`` (the same cells in the same places, fill included), which is what makes the change metal-only

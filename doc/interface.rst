@@ -308,7 +308,7 @@ Prefixes and buckets
 
 Each source address belongs to a prefix: an IPv4 address (``::ffff:0:0/96``) to its /24, any other address to its /48. The prefix gives a 64-bit key ``K``: ``{40'h0000000001, address[31:8]}`` for IPv4 and ``{16'h0000, address[127:80]}`` for IPv6. The bucket index is the XOR of ``K``'s 11-bit groups, ``K[10:0] ^ K[21:11] ^ K[32:22] ^ K[43:33] ^ K[54:44] ^ K[63:55]``, giving 2,048 buckets.
 
-A bucket holds a Retry credit, a repeated-token credit, the epoch of its last refill and the epoch of the last Retry issued to it. When a packet's decision finds a refill epoch other than the current epoch, both credits are first set to the ``RETRY_CREDIT`` and ``REPEAT_CREDIT`` registers and the refill epoch to the current one. The clear after a core reset writes every bucket with refill epoch 0xFFFF and zeros elsewhere, so that its first use refills it Stamps are compared for equality only, so a bucket left untouched for a multiple of 65,536 epochs (or from the reset until epoch 65,535) is not refilled in that one epoch and keeps the credits it had.
+A bucket holds a Retry credit, a repeated-token credit, the epoch of its last refill and the epoch of the last Retry issued to it. When a packet's decision finds a refill epoch other than the current epoch, both credits are first set to the ``RETRY_CREDIT`` and ``REPEAT_CREDIT`` registers and the refill epoch to the current one. The clear after a core reset writes every bucket with refill epoch 0xFFFF and zeros elsewhere, so that its first use refills it. Stamps are compared for equality only, so a bucket left untouched for a multiple of 65,536 epochs (or from the reset until epoch 65,535) is not refilled in that one epoch and keeps the credits it had.
 
 Every packet that reaches the decision stage (all but those dropped for reasons 4 to 11) reads its bucket, refilled if stale, and writes it back. A Retry spends one Retry credit and stamps the bucket with the current epoch. A repeated token that is forwarded spends one repeated-token credit.
 

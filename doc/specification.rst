@@ -3,7 +3,7 @@ Tilcara-QIV specification
 
 Tilcara-QIV is the QUIC Initial-packet retry validator of the DDoS scrubbing ASIC. For each long-header Initial it proves that the header is a well-formed, correctly protected Initial, checks our Retry token when the packet carries one, and limits the Retries and repeated tokens that each address prefix receives. It answers with a 64-bit verdict: forward, drop or Retry. A 576-bit bus from the flow meter to the egress scheduler passes through the block in exactly two cycles.
 
-The block is closed in ASAP7 at 800 MHz (revision A0) and taken to 833 MHz (B0) and 1 GHz (C0) by timing ECO on the routed A0 database. Revision D0 adds two status bits to C0 by a functional ECO on C0's routed database. The ports and registers are specified in the interface document, and the units and their signals in the units document. The integration notes list what the neighbours must do.
+The block is closed in ASAP7 at 800 MHz (revision A0) and taken to 833 MHz (B0) and 1 GHz (C0) by timing ECO on the routed A0 database. Revision D0 adds two status bits to C0 by a functional ECO on C0's routed database, and E0 adds to D0 spare cells and a revision field that metal can set, with no change of function. The ports and registers are specified in the interface document, and the units and their signals in the units document. The integration notes list what the neighbours must do.
 
 Operation
 ---------
@@ -130,6 +130,8 @@ The RTL is frozen at commit ecb7cfb, the last commit that changed ``rtl/`` or ``
 
 Revision D0 is the one RTL change after the freeze. Its reason is a weakness of the released interface: software could not tell whether a write to ``COMMAND`` or ``KEY_INSTALL`` that met a busy operation had been performed or ignored (interface document, sections Register port and Replay filter and epochs), and the testbench had to accept either outcome. A driver needs to know, so that it can write again. The released RTL stays frozen as it is. D0's change is a patch to a copy (section D0 revision).
 
+Revision E0 changes no function and has no RTL, model or testbench change. D0's functional ECO had to use every layer, because the layout had no spare cells (``runs/d0_eco.rst``). Once a base has been taped out, a late change must be possible in the metal and via masks alone, so E0 adds spare cells and a revision field that a metal change can set (section E0 revision).
+
 .. image:: layout_placed.png
    :alt: placed layout
 
@@ -251,3 +253,103 @@ D0 is built as a block owner builds a change late before tapeout:
 
 D0 is not held to the 5% budget of the timing rounds, and its counts are recorded in ``runs/d0_eco.rst``.
 
+E0 revision
+-----------
+
+Revision E0 is D0 with spare cells and a revision field that can be set in metal, so that the next change can be made in the metal and via masks alone. It changes no function, and ``ID`` reads 0x51490203 as on D0. The design review keeps findings E0-1 to E0-4 of the revision's review.
+
+The spares are placed in clusters. Every cluster has the same mix, chosen for the small control fixes that a late change usually needs:
+
+.. list-table:: A cluster
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - in E0
+   * - inverter
+     - 2
+     - 124
+   * - NAND2
+     - 2
+     - 124
+   * - NOR2
+     - 2
+     - 124
+   * - AOI22
+     - 1
+     - 62
+   * - OAI22
+     - 1
+     - 62
+   * - XOR2
+     - 1
+     - 62
+   * - buffer of about four times the smallest drive
+     - 1
+     - 62
+   * - scan flop ``SDFHx1``
+     - 1
+     - 62
+   * - ``TIELO``, holding the cluster's inputs
+     - 1
+     - 62
+
+The flop is the design's own scan master, so a flop taken into use can join a scan chain by metal. Every cell is LVT, like the logic around it. Each cluster's ``TIELO`` ties every spare input of the cluster, the flop's ``CLK``, ``SE``, ``SI`` and ``D`` included, and the outputs are left open. Once the ties are made, every spare is set ``dont_touch`` so that no repair removes it. Only unused spares carry the flag, and a later ECO clears it on each spare that it takes into use.
+
+A cell counts as an unused spare from its connections (every input on a cluster's tie net, every output open) and not from its name. The chain, clock-tree and clock-slew checks leave such cells out and give their number in the log, and they take in a spare as soon as a change connects it. The spare flops are sinks of no clock tree and members of no scan chain, so D0's tree, chains, stitch record and skew stay as they are.
+
+The clusters sit on a staggered grid over the standard-cell rows. A new connection runs along the tracks, so the bound is set on the routed distance: every standard cell should be within about 25 um of a cluster, measured as ``|dx| + |dy|``. The cells within a distance ``d`` of a cluster form a diamond of area ``2d^2``, and diamonds tile the plane when the clusters stand in rows ``d`` apart, ``2d`` apart along a row, with every other row shifted by ``d``. The point farthest from such a grid then lies ``d/2`` from a cluster in each axis:
+
+.. math::
+
+   d_{routed} = \frac{d}{2} + \frac{d}{2} = d
+
+so rows 25 um apart with clusters 50 um apart meet the 25 um bound wherever the grid points exist. A square grid of pitch 25 um meets it too, with twice the clusters. A straight-line bound of 25 um would have allowed a square pitch of 35 um and left a cell 35 um from its clusters along the wires.
+
+The grid is centred on the core, and a grid point moves by up to 6 um along a row or a column to the nearest site that is allowed. A site is allowed when it has rows 2 um to either side, lies outside the macros, their halos and the hard blockages, is 1.5 um or more outside the meter band, and is not in a channel under 14 um between two macros. The band (y = 88 to 115 um) is at its routing capacity, so it takes no cluster, and clusters are added along both of its edges, one every 25 um where a site is allowed. The cells just above the south macro blocks lie in the band, with macros under them, and are at least 26 um from any allowed site across it. The macro channels of 14 to 20 um (the bank channels between the south macros and the context channels between the north ones) therefore get a cluster at each end, next to the band and at the die's edge. The only gaps under 14 um are the 2 um abutments between macro pairs, which hold no rows. Clusters closer than 12.5 um to one already planned are not added. Last, a cell that is still more than 30 um from every cluster gets a cluster at the allowed site nearest to it, unless no site is nearer than the clusters it has.
+
+A 30 um grid over the rows left after the macros, halos and band gives about 25 clusters (design review, finding E0-4). The staggered 25 um grid gives 30 on this floorplan, the channel ends 11, the band's edges 15 and the far cells 6, so E0 has 62 clusters with 744 cells, tie cells included. That is more than the 35 to 50 clusters the plan expected, because the channels and the rows beside the macros each need clusters of their own to bring their cells near 25 um. The distances were measured from every placed standard cell of D0 to the nearest cluster's centre (the mean place of its cells, as legalized), by ``eco/e0/place.tcl``:
+
+.. list-table:: Largest routed distance from a standard cell to its nearest cluster
+   :header-rows: 1
+
+   * - region
+     - rows
+     - largest ``|dx| + |dy|``
+   * - south rows
+     - y below 88 um
+     - 29.7 um
+   * - meter band
+     - y = 88 to 115 um
+     - 29.9 um
+   * - north rows
+     - y above 115 um
+     - 29.6 um
+
+Of the 63,927 standard cells, 62,242 (97.4%) are within 25 um of a cluster. The farthest lie on the die's edges beside the macros and channels (a repair buffer at x = 232 um, y = 1 um, on the bottom edge beside the replay filter's macros, for example) and in the band above the outer macro columns, where the nearest allowed site is across the band.
+
+The spares and the field take fill sites only (3,021 fill cells fewer), and no cell of D0 is moved or removed. Because the other nets keep their wires, a new cell may not sit where D0's routed M2 covers one of its pins, or anywhere under M2 for the scan flop and the XOR2, whose own M2 shapes would short. The placement step moves such a cell back to its cluster's point and blocks the site it had, until every new cell has a free site (106 passes on E0). The 682 spares leak 0.77 uW at TT (the round's power report, every input held). The spare map (``runs/e0_spares.txt``) lists every spare with its master, cluster, place, tie net and state, and a picture of the clusters over the layout goes with the hand-off.
+
+The router moves the wires of neighbours and may move clock trunks, whatever their wire type. While the new nets are routed, every other net is therefore held as special wiring and the new routing is spliced back, and where that does not work the nets routed again are listed. In either case the whole block is timed again on extracted wires, every failing end is repaired, and each clock sink's arrival is compared with D0's (design review, finding E0-1).
+
+The revision field gives each of ``ID`` bits 15:8 its own ``TIEHI`` and ``TIELO`` beside the register block, and an AO22 in front of the bit's read-data flop (``u_regs.read_hold[8]`` to ``[15]``). The AO22 takes the pair's net when ``ID`` is read and the existing read data otherwise, from D0's ``id_read`` and ``id_read_n``:
+
+.. list-table:: The AO22 of each ``ID`` bit 15:8
+   :header-rows: 1
+
+   * - pin
+     - net
+   * - ``A1``
+     - ``id_read``, an ``ID`` read being performed (D0's ``eco_id_read``)
+   * - ``A2``
+     - the bit's ``TIEHI`` or ``TIELO`` net
+   * - ``B1``
+     - ``id_read_n`` (D0's ``eco_id_read_n``)
+   * - ``B2``
+     - the bit's next state on D0
+   * - ``Y``
+     - the ``D`` pin of the bit's ``read_hold`` flop
+
+D0's patch cells stay, and the new gates go between them and the flops. Bits 8 and 9 thus take their ``B2`` from ``eco_read_bit8`` and ``eco_read_bit9``, and bits 10 to 15 from C0's logic. E0 ties the field to 0x02, with bit 9 on its ``TIEHI`` and the others on their ``TIELO``, so ``ID`` reads 0x51490203 as on D0. A metal-only revision moves one connection within a pair. Revision 0x03, for example, would move bit 8's ``A2`` to its ``TIEHI``. The field adds 24 cells, so E0 adds 768 cells in all, 1.2% of D0's 64,273 placed cells.
+
+E0's design file and synthesis are D0's, and E0 is proved equivalent to D0's synthesis. It is signed off at 1.0 ns like D0, with ``[frozen]`` against D0's final DEF (run ``d0round1``) keeping placement, clock tree, pins, pin order, outline and the M8 and M9 wires. Setup at SS, hold at FF, power and IR drop must be D0's within noise.

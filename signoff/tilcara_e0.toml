@@ -28,13 +28,16 @@ workload = "test=workload +period_ns=1.0"
 
 # The ECO adds spare clusters and the revision field in fill sites and
 # routes only their nets, with every other net held. Every cell of D0 stays
-# where it is, the clock tree keeps its cells, places and sinks (the spare
-# flops are clocked by no net), and pins, outline and the top straps stay.
+# where it is, the clock tree keeps its cells, places and sinks, and pins,
+# outline and the top straps stay. The clock-tree check counts every added
+# flop as a change, so the 62 spare flops, whose clock pins are on their
+# clusters' tie nets and no clock net, are named as exceptions.
 [frozen]
 start = "$d0/final/tilcara.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-reason = "E0 is made from D0's routed database by an ECO that only adds cells and routes their nets, with D0's floorplan, macros, clock tree, pins and power grid"
+except = ["spare_*_flop"]
+reason = "E0 is made from D0's routed database by an ECO that only adds cells and routes their nets, with D0's floorplan, macros, clock tree, pins and power grid; the spare flops are added flops that no clock reaches, their clock pins tied low with their other inputs"
 
 # E0 runs the packet clock at 1 GHz, as D0 does.
 [[goal]]
