@@ -6,7 +6,7 @@ Tilcara-QIV is one flat hardened block. The chip carries twelve copies between t
 Revisions
 ---------
 
-Four revisions are handed off. B0 and C0 are made from A0's routed database by timing ECO rounds alone, with the same RTL and outline, and are timed at shorter core periods. D0 is C0 with two more ``STATUS`` bits (interface document, section Register port), made from C0's routed database by a functional ECO, with C0's outline, pins, macros, power grid and clock, and the same 1.0 ns period. The register port and scan shift run at 10 ns in all four.
+Five revisions are handed off. B0 and C0 are made from A0's routed database by timing ECO rounds alone, with the same RTL and outline, and are timed at shorter core periods. D0 is C0 with two more ``STATUS`` bits (interface document, section Register port), made from C0's routed database by a functional ECO, with C0's outline, pins, macros, power grid and clock, and the same 1.0 ns period. E0 is D0 with spare cells and a revision field that a metal change can set (specification, section E0 revision), made from D0's routed database with D0's function, outline, pins, macros, grid and clock tree. The register port and scan shift run at 10 ns in all five.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +36,11 @@ Four revisions are handed off. B0 and C0 are made from A0's routed database by t
      - 1.0 ns
      - a functional ECO on C0's routed database (23 cells added, ``runs/d0_eco.rst``)
      - ``build/d0/views/``, ``make views-d0``
+   * - E0
+     - 1 GHz
+     - 1.0 ns
+     - an ECO on D0's routed database (62 spare clusters and the revision field, 768 cells added, ``runs/e0_eco.rst``)
+     - ``build/e0/views/``, ``make views-e0``
 
 Hand-off views
 --------------
@@ -64,7 +69,7 @@ Each revision's views folder holds the same files:
    * - ``tilcara_func.sdc``, ``tilcara_shift.sdc``
      - the block's constraints in the functional and the scan shift mode
 
-The three SPEF files are the same file. ASAP7 has one set of extraction rules, so the wires have the same resistance and capacitance at every corner, and only the cells' Liberty changes.
+The three SPEF files are the same file. ASAP7 has one set of extraction rules, so the wires have the same resistance and capacitance at every corner, and only the cells' Liberty changes. E0's SPEF was extracted from a database read from its DEF, since its routing was spliced in as DEF text. That extraction reads D0's own layout about 7 ps faster in the clock tree at SS and 2 ps better in setup than D0's SPEF does (``runs/e0_eco.rst``, cause not traced), so a chip that moves from D0's views to E0's should time with E0's whole set and not mix them.
 
 The SDC files are written by the timer from the constraints that the block was signed off with, after it has read them. They carry every number (periods, port delays, loads, derates and exceptions) and source no other file. The port delays count from a register inside the block (``-reference_pin``), so the files time the block alone, from its netlist and SPEF, as sign-off does. The functional SDC is at the revision's period.
 
@@ -104,9 +109,9 @@ Clocks and port budgets
      - scan shift
      - insertion delay at SS, TT and FF
    * - ``clk``
-     - 1.25 ns (A0), 1.2 ns (B0), 1.0 ns (C0 and D0)
+     - 1.25 ns (A0), 1.2 ns (B0), 1.0 ns (C0, D0 and E0)
      - 10 ns
-     - 324 ps, 238 ps and 189 ps, the mean arrival at the registers (sign-off run ``signoff3``; the trees of B0, C0 and D0 are A0's; C0's swaps touched no clock cell, and D0 adds two sinks to one leaf)
+     - 324 ps, 238 ps and 189 ps, the mean arrival at the registers (sign-off run ``signoff3``; the trees of B0, C0, D0 and E0 are A0's; C0's swaps touched no clock cell, D0 adds two sinks to one leaf, and E0's spare flops are no sinks)
    * - ``reg_clk``
      - 10 ns
      - 10 ns

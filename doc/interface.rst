@@ -339,8 +339,8 @@ The register port is a four-phase handshake synchronous to ``reg_clk``. The mast
    * - 0x00
      - ``ID``
      - read
-     - 0x51490103 on A0 to C0, 0x51490203 on D0 (three engines)
-     - bits 15:8 give the revision (0x01, or 0x02 on D0), bits 3:0 the number of HKDF engines
+     - 0x51490103 on A0 to C0, 0x51490203 on D0 and E0 (three engines)
+     - bits 15:8 give the revision (0x01, or 0x02 on D0 and E0, where a metal change can set them), bits 3:0 the number of HKDF engines
    * - 0x01
      - ``STATUS``
      - read, write 1 to clear bits 0, 4 and 5
@@ -414,7 +414,7 @@ The register port is a four-phase handshake synchronous to ``reg_clk``. The mast
 
 Other addresses read 0 and ignore writes. All registers are in the core domain and are reset by a core reset.
 
-Revision D0 adds ``STATUS`` bits 4 and 5, which read 0 on A0, B0 and C0. A driver that serves several revisions reads ``ID`` bits 15:8 first and uses the two bits only when they read 0x02. Each bit is set by a write that the block ignores because an operation is busy, as the paragraphs on ``COMMAND`` and ``KEY_INSTALL`` say, and stays set until software writes 1 to it or a core reset clears it. Writing 0 leaves it, and so does a register port reset. For example, a driver that writes ``COMMAND`` and then reads ``STATUS`` as 0x00000010 knows that no new advance was started, and writes 0x00000010 to ``STATUS`` before its next attempt.
+Revision D0 adds ``STATUS`` bits 4 and 5, which read 0 on A0, B0 and C0. A driver that serves several revisions reads ``ID`` bits 15:8 first and uses the two bits only when they read 0x02 or more, since E0 keeps them and its metal revisions may raise the field. Each bit is set by a write that the block ignores because an operation is busy, as the paragraphs on ``COMMAND`` and ``KEY_INSTALL`` say, and stays set until software writes 1 to it or a core reset clears it. Writing 0 leaves it, and so does a register port reset. For example, a driver that writes ``COMMAND`` and then reads ``STATUS`` as 0x00000010 knows that no new advance was started, and writes 0x00000010 to ``STATUS`` before its next attempt.
 
 A key install clears the slot's valid bit, expands the key into its round keys and CMAC subkey, and sets the bit again 47 cycles after it starts. An install waits for a token check in progress (up to 70 cycles), so the bit is set at most 117 cycles after the write is performed, and a read of ``KEY_VALID`` soon after the write can see either value. The token engine checks no token meanwhile. The install reads ``KEY_DATA0`` to ``3`` throughout, so software must not write them while ``STATUS`` bit 3 is set. A token check that started before the install uses the old key, and one that starts after it the new key.
 
