@@ -36,6 +36,73 @@ D0's verdict::
 
 Later commits add only D0's patch picture (``flow/picture_cells.py``) and this record.
 
+Until release 1.4 the README's table of targets carried C0's and D0's columns, which stand here with the releases that added them. "As A0" refers to A0's column in the README.
+
+.. list-table:: Targets against the results of C0 (release 1.2, run ``signoff5-c0``) and D0 (release 1.3, run ``signoff6-d0``)
+   :header-rows: 1
+
+   * - target
+     - required
+     - C0 (1 GHz)
+     - D0 (1 GHz)
+   * - core clock
+     - 800 MHz (A0), 833 MHz (B0), 1 GHz (C0, D0) at SS, 0.63 V, 100 C
+     - setup +10.5 ps at 1.0 ns (SS), TT +152.1, FF +225.8, TNS 0
+     - setup +10.5 ps at 1.0 ns (SS), TT +151.8, FF +226.5, TNS 0
+   * - hold, SS / TT / FF, both modes
+     - no violation
+     - +20.2 / +14.0 / +9.2 ps
+     - +20.2 / +14.0 / +9.2 ps
+   * - ECO
+     - at most 5% of instances touched by the timing rounds, each round proved equivalent
+     - one round, 625 cells swapped to SLVT (0.97%); proved equal to A0
+     - functional: 23 cells added in fill sites, none moved (0.04%); proved equal to D0's synthesis
+   * - uncertainty, port budgets, derates
+     - setup 30 ps, hold 8 ps; the specification's shares; 5% OCV
+     - pass at 1.0 ns; A0's tree
+     - pass at 1.0 ns; A0's tree with two more sinks on one leaf
+   * - throughput
+     - engines x cycles per Initial at most 672, with 3 to 5 engines
+     - as A0 in cycles
+     - as A0 in cycles
+   * - cells, SRAM macros
+     - about 50,000; 21
+     - as A0
+     - 64,273 placed; 21
+   * - outline, layers
+     - about 2:1, starting utilization 53%; M1 to M7 for signals
+     - as A0
+     - as A0
+   * - SLVT share
+     - at most 35% of cells
+     - 0.97%
+     - 0.97%
+   * - static IR drop, power
+     - 2% per rail, fed at the bumps
+     - 1.22% at 144.2 mW
+     - 1.22% at 144.2 mW
+   * - DRC, LVS, routing
+     - no error beyond a stock block's
+     - as A0; no wire routed again
+     - pass; 25 nets with new pins and 4 neighbours routed again, 0 markers
+   * - global routing
+     - no overflow allowance (aim: a few dozen gcell edges)
+     - as A0
+     - as A0
+   * - coverage, mutants
+     - 90% of lines and branches; 26 of 30 and 14 of 20 mutants
+     - as A0
+     - 98.9% and 97.4%; 27 of 30 and 18 of 20
+   * - hand-off views
+     - GDS, DEF, database, netlist, SPEF, LEF, Liberty at SS, TT and FF, SDC of each mode
+     - built; passes
+     - built; passes
+   * - sign-off
+     - SIGNOFF PASS in every revision
+     - SIGNOFF PASS (``signoff5-c0``)
+     - SIGNOFF PASS (``signoff6-d0``)
+
+
 Release 1.2 (commit 5d4bd07)
 ----------------------------
 

@@ -64,3 +64,19 @@ tilcara_d0,setup_slack_ns,0.010536
 tilcara_d0,synth_cells,50983
 tilcara_d0,timed_endpoints,50601
 tilcara_d0,wire_length_um,851030
+tilcara_e0,bench_cycles_per_initial,220.66
+tilcara_e0,bench_engines,3
+tilcara_e0,cell_area_um2,9933.41
+tilcara_e0,core_area_um2,54608.5
+tilcara_e0,die_area_um2,55683.9
+tilcara_e0,engine_cycles_per_initial,661.98
+tilcara_e0,excepted_endpoints,4234
+tilcara_e0,exceptions,8
+tilcara_e0,hold_slack_ns,0.009159
+tilcara_e0,max_delays_ns,11
+tilcara_e0,period_ns,1
+tilcara_e0,power_mw,144.233
+tilcara_e0,setup_slack_ns,0.010536
+tilcara_e0,synth_cells,50983
+tilcara_e0,timed_endpoints,50608
+tilcara_e0,wire_length_um,851805
