@@ -148,6 +148,15 @@ check-clock-slew-e0: $(E0_FINAL)/tilcara.def
 	@FLOW_BUILD=$(E0_BUILD) openroad -no_splash -exit signoff/scripts/clock_slew.tcl > $(E0_LOGS)/clock_slew.log 2>&1; \
 	status=$$?; grep -v '^\[' $(E0_LOGS)/clock_slew.log | tail -25; exit $$status
 
+# The same clock-slew check on the released revisions' own SPEFs, outside
+# make signoff: it fails there on 13 tree buffer inputs (listed as a miss in
+# the README), while E0's extraction reads the same tree under the bar.
+.PHONY: check-clock-slew-a0 check-clock-slew-c0 check-clock-slew-d0
+check-clock-slew-a0 check-clock-slew-c0 check-clock-slew-d0: check-clock-slew-%:
+	@build=$(if $(filter a0,$*),$(BUILD),build/$*); mkdir -p $$build/logs; \
+	FLOW_BUILD=$$build openroad -no_splash -exit signoff/scripts/clock_slew.tcl > $$build/logs/clock_slew.log 2>&1; \
+	status=$$?; grep -v '^\[' $$build/logs/clock_slew.log | tail -12; exit $$status
+
 # the clusters over the whole layout, for E0's record
 picture-e0: $(E0_FINAL)/tilcara.def flow/picture_cells.py
 	$(PYTHON_EXE) flow/picture_cells.py $(E0_FINAL)/tilcara.def doc/layout_e0_spares.png 0 0 332.64 167.4 \
