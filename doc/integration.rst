@@ -69,7 +69,7 @@ Each revision's views folder holds the same files:
    * - ``tilcara_func.sdc``, ``tilcara_shift.sdc``
      - the block's constraints in the functional and the scan shift mode
 
-The three SPEF files are the same file. ASAP7 has one set of extraction rules, so the wires have the same resistance and capacitance at every corner, and only the cells' Liberty changes. E0's SPEF was extracted from a database read from its DEF, since its routing was spliced in as DEF text. That extraction reads D0's own layout about 7 ps faster in the clock tree at SS and 2 ps better in setup than D0's SPEF does (``runs/e0_eco.rst``, cause not traced), so a chip that moves from D0's views to E0's should time with E0's whole set and not mix them.
+The three SPEF files are the same file. ASAP7 has one set of extraction rules, so the wires have the same resistance and capacitance at every corner, and only the cells' Liberty changes. E0's SPEF is extracted from a database read from its DEF, since its routing was spliced in as DEF text. The same extraction of D0's DEF gives D0's own figures, so E0's views and D0's compare directly.
 
 The SDC files are written by the timer from the constraints that the block was signed off with, after it has read them. They carry every number (periods, port delays, loads, derates and exceptions) and source no other file. The port delays count from a register inside the block (``-reference_pin``), so the files time the block alone, from its netlist and SPEF, as sign-off does. The functional SDC is at the revision's period.
 

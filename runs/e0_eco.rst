@@ -14,39 +14,30 @@ Held route (``eco/e0/route_held.tcl``). In a session that reads the placed DEF, 
 
 Finish (``eco/e0/finish.tcl``). The spliced DEF was read, filled, and checked: placement, supply pins, both grids, the router's DRC (0 markers) and antennas (the kit has no antenna rules). The 682 cells that are unused spares by their connections were set ``dont_touch``, and the tie cells are no spares. The layout was extracted and timed in both modes at SS, TT and FF at 1.0 ns.
 
-Timing. A database read from DEF and extracted in its own session reads D0's final DEF about 2 ps better at SS than D0's round did from its own database and SPEF (setup 7.1 against 5.1 ps, hold at FF 9.9 against 9.7 ps). The cause was not traced. So D0 was read and timed the same way (``eco/e0/d0_timing.tcl``), and E0 is compared with that:
+Timing. D0 was read from its final DEF and timed the same way (``eco/e0/d0_timing.tcl``), so that E0 is compared with D0 on one footing. Both steps set the layer resistances of the platform's ``setRC.tcl`` only after the libraries are read, because the values are taken in the libraries' units. The first version of the finish step set them before, so every via was extracted at a thousandth of its resistance. That read D0's own DEF 2 ps better at SS (+7.1 ps) and its clock tree about 7 ps earlier than D0's round did, and a clock net's resistance in the SPEF was 3,111 ohm where D0's SPEF gives 4,366. With the order fixed, the DEF reads exactly D0's round figures:
 
 .. list-table:: Flow timing at 1.0 ns (ps; TNS 0 everywhere)
    :header-rows: 1
 
    * - figure
-     - D0, round's own database
-     - D0, from DEF
+     - D0 (round's own database, and its DEF read again)
      - E0
-   * - setup WNS, functional, SS
-     - +5.1
-     - +7.1
-     - +7.1
-   * - setup WNS, functional, TT / FF
-     - +150.5 / +226.2
-     - +156.6 / +232.1
-     - +156.6 / +232.1
+   * - setup WNS, functional, SS / TT / FF
+     - +5.1 / +150.5 / +226.2
+     - +5.1 / +150.5 / +226.2
    * - hold WNS, functional, SS / TT / FF
      - +21.6 / +15.1 / +9.7
-     - +22.5 / +15.9 / +9.9
-     - +22.5 / +15.9 / +9.9
-   * - hold WNS, shift, SS / TT / FF
      - +21.6 / +15.1 / +9.7
-     - +22.5 / +15.9 / +9.9
-     - +22.5 / +15.9 / +9.9
    * - setup WNS, shift, SS
      - +4513.3
-     - +4519.3
-     - +4519.3
+     - +4513.3
+   * - hold WNS, shift, SS / TT / FF
+     - +21.6 / +15.1 / +9.7
+     - +21.6 / +15.1 / +9.7
 
-No end failed in any mode or corner, so the round has no repair step and added no repair cell. The field's paths (every input of ``read_hold[8]`` to ``[15]``) have +436.2 ps of setup at SS and +20.2 ps of hold at FF.
+No end failed in any mode or corner, so the round has no repair step and added no repair cell. The field's paths (every input of ``read_hold[8]`` to ``[15]``) have +433.2 ps of setup at SS and +20.2 ps of hold at FF.
 
-Clock arrivals. The rise arrival at every one of the 11,300 register clock pins was compared with D0's at SS and FF. The largest change is +0.21 ps at SS (``u_meter.east_stage[359]``) and +0.10 ps at FF (``u_meter.east_stage[225]``), which is the coupling of the new wires. The tree's own wires did not move, because they were held.
+Clock arrivals. The rise arrival at every one of the 11,300 register clock pins was compared with D0's at SS and FF. The largest change is +0.21 ps at SS (``u_meter.east_stage[228]``) and +0.10 ps at FF (``u_meter.east_stage[359]``), which is the coupling of the new wires. The tree's own wires did not move, because they were held.
 
 .. list-table:: E0 against D0
    :header-rows: 1
@@ -78,7 +69,7 @@ Proof. ``make e0-equivalence`` proves the round's netlist equal to D0's synthesi
 Own checks on E0
 ----------------
 
-The project's own checks find unused spares from their connections alone: a standard cell whose every input is on a net driven by a tie cell and whose outputs drive nothing (``flow/check_floorplan.py``, ``signoff/scripts/spare_cells.tcl``, ``signoff/scripts/scan_chains.tcl``). Each prints how many it left out. On E0 every one of them passes:
+The project's own checks find unused spares from their connections alone: a standard cell whose every input is on a net driven by a tie cell and whose outputs drive nothing (``flow/check_floorplan.py``, ``signoff/scripts/spare_cells.tcl``, ``signoff/scripts/scan_chains.tcl``). Each prints how many it left out. On E0 every one of them passes but the clock-slew check, which fails on D0's tree exactly as on D0:
 
 .. list-table::
    :header-rows: 1
@@ -88,9 +79,9 @@ The project's own checks find unused spares from their connections alone: a stan
    * - chains in the DEF (``check-chains-e0``)
      - PASS: 16 chains, 746 to 747 ``clk`` flops each, 82 ``reg_clk`` flops in chain 15; 682 unused spares left out
    * - clock tree (``check-clock-tree-e0``)
-     - PASS: 11,197 flops on ``clk`` and 82 on ``reg_clk``, 17 clock gates, 0 clock pins on neither; port-register skew as D0's; 682 spares left out
+     - PASS: 11,197 flops on ``clk`` and 82 on ``reg_clk``, 17 clock gates, 0 clock pins on neither, insertion at SS 315.5 to 338.7 ps as D0's; 682 spares left out
    * - clock slew at TT (``check-clock-slew-e0``)
-     - PASS: 11,961 pins read, register clock pins 36.5 ps, clock gates 32.5 ps, macros 27.6 ps, tree buffer inputs 59.6 ps (``clkbuf_leaf_12_u_verdict__0778_/A``) against the tree builder's 60 ps
+     - FAIL, as on A0 to D0: 11,961 pins read; register clock pins 40.4 ps, clock gates 36.1 ps, macros 29.4 ps, but 13 tree buffer inputs over the tree builder's 60 ps, worst 67.1 ps (``clkbuf_leaf_12_u_verdict__0778_/A``); a listed miss
    * - utilization (``check-utilization-e0``)
      - PASS: 64,359 cells, 52.58% of the core; 682 spares (84.97 um2, 0.16% of the core) left out
    * - Vt share (``check-vt-share-e0``)
@@ -125,11 +116,10 @@ A connected spare is taken in. ``tests/signoff/spare_checks.py`` writes copies o
 
 The run is ``python3 tests/signoff/spare_checks.py build/e0/final/tilcara.def --work build/spare_checks``. The scan script, run by hand on the connected netlist with E0's stitch record, counts the flop too and fails, as it must until the record is written again (``scan_chains: build/e0/connected/tilcara.v has 11280 scan flops, and the chains hold 11279``, with 61 spares left out).
 
-What went unchecked
--------------------
+What failed or went unchecked
+-----------------------------
 
-* The clock-slew check's pass on E0 rests on E0's own extraction. Run on D0's final DEF with D0's released SPEF it reads 67.1 ps at the same buffer input and fails on 13 tree buffer inputs (A0 and C0 alike). E0's tree is D0's, wire for wire, so the difference is the extraction, which reads the tree about 7 ps faster at SS (insertion 308.5 to 331.4 ps against 315.5 to 338.7 ps). The register clock pins stay far below the bar either way (40.4 ps). The 60 ps is the tree builder's target and no limit of the specification. Sign-off's own slew check passes on every revision.
-* The cause of the 2 ps setup difference at SS between a database read from DEF and D0's round's own database was not traced. Sign-off extracts the DEF itself.
+* The clock-slew check fails on E0, A0, C0 and D0 alike (``make check-clock-slew-d0`` and its twins), on 13 inputs of tree buffers that the builder's 60 ps target does not hold once the tree is extracted: 67.1 ps at TT and 78.0 ps at SS at ``clkbuf_leaf_12_u_verdict__0778_/A``, the buffer after the verdict clock gate. The register clock pins, where a spare flop would join, stay at 40.4 ps. The 60 ps is a build target, not a limit of the specification, and sign-off's slack and slew checks pass. E0 keeps D0's tree, as its ``frozen`` table requires, so the miss stays open.
 * A pin added to an already extracted net gets no wire in the checks' timer, so a connected spare's clock pin shows its leaf buffer's arrival and slew until the copy is extracted again.
 * Finding E0-3 (only unused spares carry ``dont_touch``) is exercised only when E1 takes a spare into use.
 * 62 clusters are more than the 35 to 50 that the plan expected, and the worst distances (29.6 to 29.9 um) are above the 25 um aim, at the die's edges and beside the macros.

@@ -478,3 +478,51 @@ proc e0_under_wires {inst bins} {
     }
     return 0
 }
+
+# A layout read from DEF, timed as sign-off times it: the libraries and
+# scenes first, then the extraction, then the constraints. The layer
+# resistances of setRC.tcl are read in the libraries' units, so they are set
+# only after the libraries; set before them, every via came out at a
+# thousandth of its resistance.
+proc e0_timing {out} {
+    set ::clk_period $::c0_period
+    uplevel #0 {set clock_tree_built 1}
+    set_mode func
+    define_corners {*}$::b0_scenes
+    foreach scene $::b0_scenes {
+        set tag [dict get $::b0_corner_tags $scene]
+        set files [set ::${scene}_libraries]
+        foreach library $::b0_vt_libraries {
+            lappend files $::platform/lib/NLDM/asap7sc7p5t_[string map [list @ $tag] $library]
+        }
+        foreach file $files {
+            read_liberty -corner $scene $file
+        }
+        set ::b0_files($scene) $files
+    }
+    set_mode shift
+    foreach scene $::b0_scenes {
+        define_scene shift_$scene -mode shift -liberty $::b0_files($scene)
+    }
+    set_mode func
+    source $::platform/setRC.tcl
+
+    extract_parasitics -ext_model_file $::rc_rules
+    write_spef $out/tilcara.spef
+    b0_parasitics $out/tilcara.spef
+
+    set period $::clk_period
+    set_mode func
+    uplevel #0 {read_sdc constraints/tilcara_func.sdc}
+    set_mode shift
+    uplevel #0 {read_sdc constraints/tilcara_shift.sdc}
+    set ::clk_period $period
+    set_mode func
+    source $::platform/setRC.tcl
+    set_wire_rc -signal -layer M4
+    set_dont_use $::layout_dont_use
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    if {$::clk_period != $::c0_period} {
+        error "the functional SDC left the period at $::clk_period, not $::c0_period"
+    }
+}
