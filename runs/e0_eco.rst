@@ -93,7 +93,7 @@ The project's own checks find unused spares from their connections alone: a stan
    * - views' model check (``check-models-e0``)
      - PASS: 0 of 112 figures over the tolerance at SS and at FF
 
-A connected spare is taken in. ``tests/signoff/spare_checks.py`` writes copies of E0's final DEF and netlist with ``signoff/scripts/connect_spare.py``, in which ``spare_00_flop`` takes its ``CLK`` from a ``clk`` leaf (``clknet_leaf_3_u_verdict__0779_``, a gated leaf), its ``SE`` from its neighbour and sits in a chain in front of ``u_verdict.g_entry[3].value[35]``, and runs each check on them. With the scripts of commit 9139564 it gave 16 passed, 0 failed in 14 minutes:
+A connected spare is taken in. ``tests/signoff/spare_checks.py`` writes copies of E0's final DEF and netlist with ``signoff/scripts/connect_spare.py``, in which ``spare_00_flop`` takes its ``CLK`` from a ``clk`` leaf (``clknet_leaf_3_u_verdict__0779_``, a gated leaf), its ``SE`` from its neighbour and sits in a chain in front of ``u_verdict.g_entry[3].value[35]``, and runs each check on them. On E0's final layout with its parasitics as fixed at commit 0b0f057, it gave 16 passed, 0 failed in 15 minutes:
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +109,7 @@ A connected spare is taken in. ``tests/signoff/spare_checks.py`` writes copies o
      - the neighbour's ``CLK`` taken off its leaf: "1 clock pins are on neither clk nor reg_clk", FAIL
    * - clock slew
      - 11,279 to 11,280 register clock pins read
-     - the bar 1 ps under the worst (58.6 ps): 4 pins over, FAIL; 1 ps over (60.6 ps): PASS
+     - the bar 1 ps under the worst (66.1 ps): FAIL; 1 ps over (68.1 ps): PASS
    * - utilization, Vt share (DEF and netlist)
      - 64,359 to 64,360 cells
      - a square die fails utilization; every LVT cell made SLVT fails the Vt share
