@@ -1,6 +1,37 @@
 Release runs
 ============
 
+Release 1.4 (commit 94f2607)
+-----------------------------
+
+Release 1.4 adds revision E0 at 1 GHz, the base for changes in the metal and via masks alone: D0 with 62 spare clusters of twelve cells each and ``ID`` bits 15:8 read through AO22 gates from tie-cell pairs, tied to 0x02. E0's layout is D0's routed database with 768 cells added in fill sites, none of D0's moved, and its 88 new and changed nets routed with every other net held as special wiring (``eco/e0/``, ``runs/e0_eco.rst``). E0 has D0's function, so it has no RTL, model or testbench change, and it is proved equal to D0's synthesis. The own chain, clock-tree, clock-slew, utilization, Vt-share and scan checks find unused spares from their connections. A0 to D0 are unchanged.
+
+From a clean checkout of commit 94f2607 in a folder of its own, with an empty build folder, a plain ``make signoff`` ran every step and ended with exit 2 after 251 minutes (run ``release-1.4``). It rebuilt A0 to GDS, B0, C0, D0 and E0 through their rounds, D0's patched copy and its synthesis, and the views of all five. The final DEFs were byte for byte those of runs ``route21`` (A0, md5 ``e1218f8b``, and B0), ``c0round1`` (C0, md5 ``f56a85b9``), ``d0round1`` (D0, md5 ``6f8bb8c4``) and ``e0round1`` (E0, md5 ``4fb1e8c8``, the layout of ``signoff7-e0``). Every own check passed but one: ``check-clock-slew-e0`` failed, as it does on D0's tree, on 13 clock tree buffer inputs over the tree builder's 60 ps at TT (67.1 ps), a listed miss (``runs/e0_eco.rst``, README). That miss alone gives the non-zero exit. The reset and scan scripts on every netlist of the five revisions, utilization, Vt share, chains and clock tree, the equivalence proofs of every round (E0's against D0's synthesis, and its copy with a revision bit moved failing as it must), the floorplan comparisons, and the model check of all five revisions at SS and FF (0 of 112 figures a corner over the tolerance) passed.
+
+.. list-table:: Verdicts of ``release-1.4``
+   :header-rows: 1
+
+   * - revision
+     - verdict
+     - figures
+   * - A0, ``signoff/tilcara.toml``
+     - SIGNOFF PASS, 29 checks pass
+     - setup +139.3 ps at 1.25 ns (SS), hold +9.0 ps (FF), 129.16 mW, IR drop 1.11%
+   * - B0, ``signoff/tilcara_b0.toml``
+     - SIGNOFF OPEN, 28 checks pass; open only ``frozen`` and ``goals``, the two ``tool:`` rows, tried again with signoff 1.6d and stopping as before, since B0's DEF equals A0's
+     - setup +114.3 ps at 1.2 ns, hold +9.0 ps, 131.66 mW, IR drop 1.13%
+   * - C0, ``signoff/tilcara_c0.toml``
+     - SIGNOFF PASS, 30 checks pass, ``record`` among them
+     - setup +10.5 ps at 1.0 ns, hold +9.2 ps, 144.22 mW, IR drop 1.22%
+   * - D0, ``signoff/tilcara_d0.toml``
+     - SIGNOFF PASS, 30 checks pass, ``record`` against ``signoff6-d0`` among them
+     - setup +10.5 ps at 1.0 ns, hold +9.2 ps, 144.23 mW, IR drop 1.22%; ``frozen`` against C0: 23 cells added, 52 nets routed again
+   * - E0, ``signoff/tilcara_e0.toml``
+     - SIGNOFF PASS, 30 checks pass, ``record`` against ``signoff7-e0`` among them
+     - setup +10.5 ps at 1.0 ns, hold +9.2 ps, 144.23 mW, IR drop 1.22%; ``frozen`` against D0 with the clock tree kept: 760 cells added, 0 moved, 88 nets routed again
+
+Later commits add only this record and the README's lines on it.
+
 Release 1.3 (commit 866fdf4)
 ----------------------------
 
