@@ -339,13 +339,13 @@ The register port is a four-phase handshake synchronous to ``reg_clk``. The mast
    * - 0x00
      - ``ID``
      - read
-     - 0x51490103 on A0 to C0, 0x51490203 on D0 and E0 (three engines)
-     - bits 15:8 give the revision (0x01, or 0x02 on D0 and E0, where a metal change can set them), bits 3:0 the number of HKDF engines
+     - 0x51490103 on A0 to C0, 0x51490203 on D0 and E0, 0x51490303 on E1 (three engines)
+     - bits 15:8 give the revision (0x01, 0x02 on D0 and E0 and 0x03 on E1, which a metal change can set from E0 on), bits 3:0 the number of HKDF engines
    * - 0x01
      - ``STATUS``
-     - read, write 1 to clear bits 0, 4 and 5
+     - read, write 1 to clear bits 0, 4, 5 and 6
      - 0x00000003
-     - 0: a core reset has happened (sticky); 1: memories clearing after reset; 2: epoch advance busy; 3: key install busy; 4: a ``COMMAND`` advance was ignored (sticky, D0 only); 5: a ``KEY_INSTALL`` write was ignored (sticky, D0 only)
+     - 0: a core reset has happened (sticky); 1: memories clearing after reset; 2: epoch advance busy; 3: key install busy; 4: a ``COMMAND`` advance was ignored (sticky, D0 and later); 5: a ``KEY_INSTALL`` write was ignored (sticky, D0 and later); 6: a verdict was held at the verdict port (sticky, E1 only)
    * - 0x02
      - ``EPOCH``
      - read
@@ -416,7 +416,11 @@ Other addresses read 0 and ignore writes. All registers are in the core domain a
 
 Revision D0 adds ``STATUS`` bits 4 and 5, which read 0 on A0, B0 and C0. A driver that serves several revisions reads ``ID`` bits 15:8 first and uses the two bits only when they read 0x02 or more, since E0 keeps them and its metal revisions may raise the field. Each bit is set by a write that the block ignores because an operation is busy, as the paragraphs on ``COMMAND`` and ``KEY_INSTALL`` say, and stays set until software writes 1 to it or a core reset clears it. Writing 0 leaves it, and so does a register port reset. For example, a driver that writes ``COMMAND`` and then reads ``STATUS`` as 0x00000010 knows that no new advance was started, and writes 0x00000010 to ``STATUS`` before its next attempt.
 
-A key install clears the slot's valid bit, expands the key into its round keys and CMAC subkey, and sets the bit again 47 cycles after it starts. An install waits for a token check in progress (up to 70 cycles), so the bit is set at most 117 cycles after the write is performed, and a read of ``KEY_VALID`` soon after the write can see either value. The token engine checks no token meanwhile. The install reads ``KEY_DATA0`` to ``3`` throughout, so software must not write them while ``STATUS`` bit 3 is set. A token check that started before the install uses the old key, and one that starts after it the new key.
+Revision E1 adds ``STATUS`` bit 6, which reads 0 on A0 to E0, so a driver uses it only when ``ID`` bits 15:8 read 0x03 or more. The bit is set by every ``clk`` cycle in which ``verdict_valid`` is high and ``verdict_ready`` is low, that is, by every cycle in which the egress holds back an offered verdict, and it reads 1 from the next cycle on. It is sticky in the same way as bits 4 and 5. Writing 1 to it or a core reset clears it, while writing 0 and a register port reset leave it.
+
+An access is performed in one ``clk`` cycle, some cycles after ``reg_req`` rises and before ``reg_ack`` rises. A read of ``STATUS`` sees the holds of the cycles before the one in which it is performed. A clear removes those holds and leaves the bit set by a hold in its own cycle or later, so no hold is lost. Seen from the port, a read reflects every hold before ``reg_req`` rose and none after ``reg_ack`` rose, and it can return either value for a hold in between. A clear likewise removes every hold before its ``reg_req`` rose and none after its ``reg_ack`` rose. For example, a driver that writes 0x00000040 to ``STATUS`` and later reads bit 6 as 1 knows that the egress held a verdict after the clear's ``reg_req`` rose.
+
+A key install clears the slot's valid bit, expands the key into its round keys and CMAC subkey, and sets the bit again 47 cycles after it starts. An install waits for a token check in progress (up to 70 cycles), so the bit is set at most 117 cycles after the write is performed, and a read of ``KEY_VALID`` soon after the write can see either value. The token engine checks no token meanwhile. The install takes its key from ``KEY_DATA0`` to ``3`` in the one cycle in which it starts. That is two cycles after the ``KEY_INSTALL`` write is performed, or up to 70 cycles after it when the install waits for a token check. A ``KEY_DATA`` write performed before the start changes the key that is installed, and one performed after it has no effect on the install. Software must therefore not write ``KEY_DATA0`` to ``3`` between a ``KEY_INSTALL`` write and the start of its install. The start cannot be seen at the port, but ``STATUS`` bit 3 clears only after it, so a driver that waits for bit 3 to clear before its next ``KEY_DATA`` write, as the next paragraph asks, keeps to this rule. A token check that started before the install uses the old key, and one that starts after it the new key.
 
 A write to ``KEY_INSTALL`` while an install is busy is ignored: the install in progress completes into its own slot, and the slot named by the ignored write keeps its key and valid bit. Because an install may wait for a token check, a second write made right after the first one's ``reg_ack`` can find it busy or not, and either outcome is allowed. Only a write that begins more than 117 cycles after the previous one's ``reg_ack`` is surely performed. On D0 an ignored write sets ``STATUS`` bit 5 in the ``clk`` cycle in which it is performed, and a write that starts an install leaves the bit as it was, so software can tell which outcome a write met. Software that installs several keys waits for ``STATUS`` bit 3 to clear before the next ``KEY_DATA`` write.
 
