@@ -23,9 +23,10 @@ NETLIST := $(BUILD)/synth/tilcara.v
 PLACED_DEF := $(BUILD)/placed.def
 EARLY_CONFIG ?= signoff/tilcara.toml
 
-# D0 reads the file lists above, and E0 D0's
+# D0 reads the file lists above, E0 D0's and E1 both
 include eco/d0.mk
 include eco/e0.mk
+include eco/e1.mk
 
 .PHONY: synth floorplan place report equivalence early check-floorplan picture ci-flow clean-flow FORCE units function model ci signoff \
 	cts route final gds full check-utilization check-vt-share check-clock-tree picture-final doc-picture views paths \
@@ -228,16 +229,18 @@ $(eval $(call revision_views,$(B0_BUILD),$(B0_PERIOD)))
 $(eval $(call revision_views,$(C0_BUILD),$(C0_PERIOD)))
 $(eval $(call revision_views,$(D0_BUILD),$(C0_PERIOD)))
 $(eval $(call revision_views,$(E0_BUILD),$(C0_PERIOD)))
+$(eval $(call revision_views,$(E1_BUILD),$(C0_PERIOD)))
 $(BUILD)/final.odb: $(FINAL)/tilcara.def ;
 
-.PHONY: views-b0 views-c0 views-d0 views-e0 check-models check-models-b0 check-models-c0 check-models-d0 \
-	check-models-e0 reset-xcheck-b0 scan-shift-b0 reset-xcheck-c0 scan-shift-c0 reset-xcheck-d0 scan-shift-d0 \
-	reset-xcheck-e0 scan-shift-e0
+.PHONY: views-b0 views-c0 views-d0 views-e0 views-e1 check-models check-models-b0 check-models-c0 \
+	check-models-d0 check-models-e0 check-models-e1 reset-xcheck-b0 scan-shift-b0 reset-xcheck-c0 scan-shift-c0 \
+	reset-xcheck-d0 scan-shift-d0 reset-xcheck-e0 scan-shift-e0 reset-xcheck-e1 scan-shift-e1
 views: $(call revision_view_files,$(BUILD))
 views-b0: $(call revision_view_files,$(B0_BUILD))
 views-c0: $(call revision_view_files,$(C0_BUILD))
 views-d0: $(call revision_view_files,$(D0_BUILD))
 views-e0: $(call revision_view_files,$(E0_BUILD))
+views-e1: $(call revision_view_files,$(E1_BUILD))
 
 # The Liberty models at SS and FF against the block's own timing at the same
 # corner: the block in a session of its own, then the model in a wrapper.
@@ -264,6 +267,8 @@ check-models-d0: $(foreach corner,$(MODEL_CHECK_CORNERS),$(D0_BUILD)/views/tilca
 	$(call model_check,$(D0_BUILD),$(C0_PERIOD))
 check-models-e0: $(foreach corner,$(MODEL_CHECK_CORNERS),$(E0_BUILD)/views/tilcara_$(corner).lib)
 	$(call model_check,$(E0_BUILD),$(C0_PERIOD))
+check-models-e1: $(foreach corner,$(MODEL_CHECK_CORNERS),$(E1_BUILD)/views/tilcara_$(corner).lib)
+	$(call model_check,$(E1_BUILD),$(C0_PERIOD))
 
 # GDS, merged by KLayout from the final DEF and the cells' layouts
 gds: $(FINAL)/tilcara.gds
@@ -409,28 +414,40 @@ scan-shift-e0: $(E0_FINAL)/tilcara.v $(E0_LOGS)/scan_stitch.log
 	@$(MAKE) --no-print-directory scan-shift-final XSIM_FINAL_NETLIST=$(E0_FINAL)/tilcara.v XSIM_BUILD=build/scripts-e0 \
 	XSIM_FLOW=$(E0_BUILD)
 
+# E1's with its own package and its own stitch record
+reset-xcheck-e1: $(E1_FINAL)/tilcara.v $(E1_SRC)/design_files.f
+	@$(MAKE) --no-print-directory reset-xcheck-final XSIM_FINAL_NETLIST=$(E1_FINAL)/tilcara.v XSIM_BUILD=build/scripts-e1 \
+	XSIM_PACKAGE=$(E1_SRC)/rtl/tilcara_pkg.sv
+scan-shift-e1: $(E1_FINAL)/tilcara.v $(E1_LOGS)/scan_stitch.log
+	@$(MAKE) --no-print-directory scan-shift-final XSIM_FINAL_NETLIST=$(E1_FINAL)/tilcara.v XSIM_BUILD=build/scripts-e1 \
+	XSIM_FLOW=$(E1_BUILD)
+
 OWN_CHECKS := check-utilization check-vt-share check-clock-tree check-models \
 	b0-equivalence check-floorplan-b0 check-vt-share-b0 check-models-b0 reset-xcheck-b0 scan-shift-b0 \
 	c0-equivalence check-floorplan-c0 check-vt-share-c0 check-models-c0 reset-xcheck-c0 scan-shift-c0 \
 	d0-equivalence check-floorplan-d0 check-vt-share-d0 check-utilization-d0 check-chains-d0 check-clock-tree-d0 \
 	check-models-d0 reset-xcheck-d0 scan-shift-d0 \
 	e0-equivalence e0-equivalence-moved-bit check-floorplan-e0 check-vt-share-e0 check-utilization-e0 check-chains-e0 \
-	check-clock-tree-e0 check-clock-slew-e0 check-models-e0 reset-xcheck-e0 scan-shift-e0
+	check-clock-tree-e0 check-models-e0 reset-xcheck-e0 scan-shift-e0 \
+	e1-equivalence e1-equivalence-set-off check-floorplan-e1 check-vt-share-e1 check-utilization-e1 check-chains-e1 \
+	check-clock-tree-e1 check-models-e1 reset-xcheck-e1 scan-shift-e1 e1-netlist-bench \
+	check-clock-slew-a0 check-clock-slew-b0 check-clock-slew-c0 check-clock-slew-d0 check-clock-slew-e0 check-clock-slew-e1
 
 # The whole sign-off: A0 to GDS with its views, B0 and C0 through their ECO
 # rounds with their views (C0 after its plan), D0 by its functional ECO on
-# C0 and E0 by its spare-cell ECO on D0, each with its views, the reset and
-# scan scripts on every netlist, the project's own checks, and the sign-off
-# command on each revision. Every step runs, and any failure fails the
-# target.
+# C0, E0 by its spare-cell ECO on D0 and E1 by its metal-only ECO on E0,
+# each with its views, the reset and scan scripts on every netlist, the
+# project's own checks, and the sign-off command on each revision. Every
+# step runs, and any failure fails the target.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/tilcara
 SIGNOFF_OUT_B0 := build/signoff/tilcara_b0
 SIGNOFF_OUT_C0 := build/signoff/tilcara_c0
 SIGNOFF_OUT_D0 := build/signoff/tilcara_d0
 SIGNOFF_OUT_E0 := build/signoff/tilcara_e0
-signoff: full b0 views-b0 c0-plan c0 views-c0 d0-synth d0 views-d0 e0 views-e0 reset-xcheck scan-shift reset-xcheck-final \
-	scan-shift-final
+SIGNOFF_OUT_E1 := build/signoff/tilcara_e1
+signoff: full b0 views-b0 c0-plan c0 views-c0 d0-synth d0 views-d0 e0 views-e0 e1-synth e1 views-e1 reset-xcheck \
+	scan-shift reset-xcheck-final scan-shift-final
 	@status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	signoff run signoff/tilcara.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
@@ -438,14 +455,17 @@ signoff: full b0 views-b0 c0-plan c0 views-c0 d0-synth d0 views-d0 e0 views-e0 r
 	signoff run signoff/tilcara_c0.toml --out $(SIGNOFF_OUT_C0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tilcara_d0.toml --out $(SIGNOFF_OUT_D0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tilcara_e0.toml --out $(SIGNOFF_OUT_E0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/tilcara_e1.toml --out $(SIGNOFF_OUT_E1) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
-# the unused-spare rule of the own checks on a small hand-made block
+# the unused-spare rule of the own checks on a small hand-made block, and
+# the chain check's balance rule on made-up chains
 spare-rules:
 	python3 tests/signoff/spare_rules.py
+	python3 tests/signoff/chain_balance.py
 
 # the CI run: every step, then the count of passed and failed steps
-CI_STEPS ?= units function+d0-function ci-flow reset-xcheck scan-shift spare-rules
+CI_STEPS ?= units function+d0-function+e1-function ci-flow reset-xcheck scan-shift spare-rules
 ci:
 	bash scripts/run_ci.sh $(CI_STEPS)
 

@@ -148,11 +148,15 @@ check-clock-slew-e0: $(E0_FINAL)/tilcara.def
 	@FLOW_BUILD=$(E0_BUILD) openroad -no_splash -exit signoff/scripts/clock_slew.tcl > $(E0_LOGS)/clock_slew.log 2>&1; \
 	status=$$?; grep -v '^\[' $(E0_LOGS)/clock_slew.log | tail -25; exit $$status
 
-# The same clock-slew check on the released revisions' own SPEFs, outside
-# make signoff: it fails there on 13 tree buffer inputs (listed as a miss in
-# the README), while E0's extraction reads the same tree under the bar.
-.PHONY: check-clock-slew-a0 check-clock-slew-c0 check-clock-slew-d0
-check-clock-slew-a0 check-clock-slew-c0 check-clock-slew-d0: check-clock-slew-%:
+# The same clock-slew check on the other revisions' own final layouts and
+# SPEFs. It fails on all of them on the same 13 tree buffer inputs, a miss
+# that the README lists; make signoff runs it on every revision.
+.PHONY: check-clock-slew-a0 check-clock-slew-b0 check-clock-slew-c0 check-clock-slew-d0
+check-clock-slew-a0: $(BUILD)/final/tilcara.def
+check-clock-slew-b0: $(B0_FINAL)/tilcara.def
+check-clock-slew-c0: $(C0_FINAL)/tilcara.def
+check-clock-slew-d0: $(D0_FINAL)/tilcara.def
+check-clock-slew-a0 check-clock-slew-b0 check-clock-slew-c0 check-clock-slew-d0: check-clock-slew-%:
 	@build=$(if $(filter a0,$*),$(BUILD),build/$*); mkdir -p $$build/logs; \
 	FLOW_BUILD=$$build openroad -no_splash -exit signoff/scripts/clock_slew.tcl > $$build/logs/clock_slew.log 2>&1; \
 	status=$$?; grep -v '^\[' $$build/logs/clock_slew.log | tail -12; exit $$status
