@@ -443,8 +443,9 @@ def spare_summary(spares):
     return f"{len(spares)} ({listed})"
 
 
-def check_chains(checks, design, settings, masters):
-    """Trace the scan chains and judge them. Returns each chain's flops in shift order."""
+def check_chains(checks, design, settings, masters, spread=1):
+    """Trace the scan chains and judge them, the clk chains within spread flops of each other. Returns each
+    chain's flops in shift order."""
     components = design["components"]
     net_of = {}
     for name, net in design["nets"].items():
@@ -553,7 +554,7 @@ def check_chains(checks, design, settings, masters):
         if order and pattern.match(order[-1]):
             problems.append(f"chain {chain} ends on the synchronizer stage {order[-1]}")
     core_lengths = lengths[:-1]
-    if core_lengths and max(core_lengths) - min(core_lengths) > 1:
+    if core_lengths and max(core_lengths) - min(core_lengths) > spread:
         problems.append(f"chains 0 to {chains - 2} are not balanced: {min(core_lengths)} to {max(core_lengths)} flops")
     missing = flops - chained
     if missing:
