@@ -3,7 +3,7 @@ Tilcara-QIV specification
 
 Tilcara-QIV is the QUIC Initial-packet retry validator of the DDoS scrubbing ASIC. For each long-header Initial it proves that the header is a well-formed, correctly protected Initial, checks our Retry token when the packet carries one, and limits the Retries and repeated tokens that each address prefix receives. It answers with a 64-bit verdict: forward, drop or Retry. A 576-bit bus from the flow meter to the egress scheduler passes through the block in exactly two cycles.
 
-The block is closed in ASAP7 at 800 MHz (revision A0) and taken to 833 MHz (B0) and 1 GHz (C0) by timing ECO on the routed A0 database. Revision D0 adds two status bits to C0 by a functional ECO on C0's routed database, and E0 adds to D0 spare cells and a revision field that metal can set, with no change of function. The ports and registers are specified in the interface document, and the units and their signals in the units document. The integration notes list what the neighbours must do.
+The block is closed in ASAP7 at 800 MHz (revision A0) and taken to 833 MHz (B0) and 1 GHz (C0) by timing ECO on the routed A0 database. Revision D0 adds two status bits to C0 by a functional ECO on C0's routed database, E0 adds to D0 spare cells and a revision field that metal can set, with no change of function, and E1 adds a status bit for held verdicts to E0 in metal alone. The ports and registers are specified in the interface document, and the units and their signals in the units document. The integration notes list what the neighbours must do.
 
 Operation
 ---------
@@ -131,6 +131,8 @@ The RTL is frozen at commit ecb7cfb, the last commit that changed ``rtl/`` or ``
 Revision D0 is the one RTL change after the freeze. Its reason is a weakness of the released interface: software could not tell whether a write to ``COMMAND`` or ``KEY_INSTALL`` that met a busy operation had been performed or ignored (interface document, sections Register port and Replay filter and epochs), and the testbench had to accept either outcome. A driver needs to know, so that it can write again. The released RTL stays frozen as it is. D0's change is a patch to a copy (section D0 revision).
 
 Revision E0 changes no function and has no RTL, model or testbench change. D0's functional ECO had to use every layer, because the layout had no spare cells (``runs/d0_eco.rst``). Once a base has been taped out, a late change must be possible in the metal and via masks alone, so E0 adds spare cells and a revision field that a metal change can set (section E0 revision).
+
+Revision E1 adds one status bit to E0 in the metal and via masks alone. The chip's egress scheduler serves twelve of these blocks, and software can count each block's verdicts but cannot tell whether the egress held them. A held verdict is the first sign of a congested egress, and a long hold stalls the decision stage and then the ingress. E1 is also the first use of E0's spare cells (section E1 revision).
 
 .. image:: layout_placed.png
    :alt: placed layout
@@ -353,3 +355,54 @@ The revision field gives each of ``ID`` bits 15:8 its own ``TIEHI`` and ``TIELO`
 D0's patch cells stay, and the new gates go between them and the flops. Bits 8 and 9 thus take their ``B2`` from ``eco_read_bit8`` and ``eco_read_bit9``, and bits 10 to 15 from C0's logic. E0 ties the field to 0x02, with bit 9 on its ``TIEHI`` and the others on their ``TIELO``, so ``ID`` reads 0x51490203 as on D0. A metal-only revision moves one connection within a pair. Revision 0x03, for example, would move bit 8's ``A2`` to its ``TIEHI``. The field adds 24 cells, so E0 adds 768 cells in all, 1.2% of D0's 64,273 placed cells.
 
 E0's design file and synthesis are D0's, and E0 is proved equivalent to D0's synthesis. It is signed off at 1.0 ns like D0, with ``[frozen]`` against D0's final DEF (run ``d0round1``) keeping placement, clock tree, pins, pin order, outline and the M8 and M9 wires. Setup at SS, hold at FF, power and IR drop must be D0's within noise.
+
+E1 revision
+-----------
+
+Revision E1 is E0 with a sticky ``STATUS`` bit 6 (``VERDICT_HELD``). Every ``clk`` cycle in which ``verdict_valid`` is high and ``verdict_ready`` is low sets it, and it reads 1 from the next cycle on. Writing 1 to it or a core reset clears it, while writing 0 or a register port reset leaves it, as for bits 4 and 5. A hold in the cycle in which a clear is performed leaves the bit set. ``ID`` bits 15:8 read 0x03, so ``ID`` reads 0x51490303. The interface document gives the register rules and the window that a read sees, and the design review keeps findings E1-1 to E1-5 of the revision's review.
+
+The RTL, model and testbench changes are the patches ``eco/e1/rtl.patch``, ``model.patch`` and ``tb.patch``, which ``make e1-src`` applies after D0's to a copy in ``build/e1/src``. In the RTL the bit is a register of the register port beside bits 4 and 5, on the ungated ``clk``, and the top level brings ``verdict_valid & ~verdict_ready`` to it. E1's design file (``eco/e1/design.json``), synthesis and sign-off configuration (``signoff/tilcara_e1.toml``) name that copy, and the released sources and A0 to E0 rebuild unchanged.
+
+The layout is E0's final database (run ``e0round1``) with connections changed and no cell added, removed, moved or resized, fill included (``eco/e1/connect.tcl``). The script finds each cut point from a port, a register or a gate of D0's patch, and takes the spares from the clusters nearest them:
+
+.. list-table:: E1's logic in E0's spares
+   :header-rows: 1
+
+   * - function
+     - spare
+     - inputs
+   * - ``valid_n``, ``verdict_valid`` inverted
+     - ``spare_01_inverter_0`` (INVx1)
+     - the net into ``verdict_valid``'s port buffer
+   * - ``set``, a verdict held in this cycle
+     - ``spare_01_nor_0`` (NOR2x1)
+     - ``valid_n`` and the net out of ``verdict_ready``'s port buffer
+   * - ``clear``, a ``STATUS`` write with data bit 6 set
+     - ``spare_57_nor_0`` (NOR2x1)
+     - D0's ``eco_status_write_n`` and ``access_data[6]``'s ``QN``
+   * - ``keep``, the bit set and not cleared
+     - ``spare_57_nor_1`` (NOR2x1)
+     - the flop's ``QN`` and ``clear``
+   * - ``next_n``, the next state inverted
+     - ``spare_57_aoi`` (AOI22x1)
+     - the core reset leaf that clears bits 4 and 5 (active low) with ``set`` and with ``keep``
+   * - ``next``, the flop's ``D``
+     - ``spare_57_inverter_0`` (INVx1)
+     - ``next_n``
+   * - ``read_6_n``, E0's read data of bit 6 inverted
+     - ``spare_57_inverter_1`` (INVx1)
+     - E0's net on ``read_hold[6]``'s ``D``
+   * - ``read_6_new``, read data of bit 6, the new ``D`` of ``read_hold[6]``
+     - ``spare_57_oai`` (OAI22x1)
+     - D0's ``eco_status_read_n`` and the flop's ``QN``, and ``read_6_n`` twice
+   * - ``verdict_held``, the bit
+     - ``spare_57_flop`` (SDFHx1)
+     - ``D`` from ``next``, clock and scan enable of its chain neighbour
+
+The port-side pair sits in the cluster on the way from the verdict port (x = 141 um on the south edge) to the register block, so that one net (``set``) crosses to the register side instead of two. The spare flop has no reset and only an inverted output. It holds the bit's true value, so that the proof pairs it with its RTL register at the same polarity, and the read logic takes ``QN`` as the bit inverted. The core reset clears it through its data input, from the leaf that clears bits 4 and 5.
+
+The flop takes its clock from ``clknet_leaf_118_clk``, the ungated ``clk`` leaf beside that of bits 4 and 5, and its scan enable from ``u_regs.count_retry[17]``, the chain member before it on that leaf. It joins ``clk`` chain 11 between ``count_retry[17]`` and ``count_retry[22]`` (3.2 um of wire in all), so chain 11 holds 748 flops and chains 0 to 14 stay within two flops of each other (746 to 748). The stitch record is written again, and the chain check allows that spread on E1 only (design review, finding E1-2). Bit 8 of the revision field moves from its ``TIELO`` to its ``TIEHI`` by one connection.
+
+Before a spare is connected, its ``dont_touch`` is cleared and its inputs leave the cluster's tie net (design review, finding E0-3). Only the 22 nets whose connections changed are routed, with every other net held as special wiring, as for E0, and the round times the whole block again on extracted wires. The round's netlist is proved equivalent to E1's synthesis with the spare flop renamed to its RTL register in the proof's copy (finding E1-3), and a copy with the ``set`` input left on the cluster's tie net must fail that proof, naming the bit's register (finding E1-5). The figures are in ``runs/e1_eco.rst``.
+
+E1 is signed off at 1.0 ns like E0, with ``[frozen]`` against E0's final DEF keeping base layers (the same cells in the same places, fill included), clock tree, pins, pin order, outline and the M8 and M9 wires, the spare flop excepted as a new sink of its leaf. Sign-off counts only connected cells, so the move of bit 8 shows as one cell added (its ``TIEHI``) and one removed (its ``TIELO``), and the unchanged base layers show that the change is metal-only (finding E1-4). Setup at SS, hold at FF, power and IR drop must be E0's within noise.

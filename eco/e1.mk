@@ -213,4 +213,13 @@ picture-e1: $(E1_FINAL)/tilcara.def eco/e1/picture_change.py $(E1_BUILD)/connect
 	"^($$(awk '!/^#/ {printf "%s%s", sep, $$1; sep="|"}' $(E1_BUILD)/connect/spares.txt))$$" \
 	$(E1_BUILD)/connect/changed_nets.txt $(C0_PICTURE_LEFS)
 
+# E0's clock-slew miss: the table of the 13 tree buffer inputs over the bar
+# and an estimate, in memory, of the fix that a base-layer revision would take
+.PHONY: e1-slew-cause
+e1-slew-cause: $(E1_E0)/final/tilcara.def $(E1_E0)/final/tilcara.spef eco/e1/slew_cause.tcl eco/e1/slew_cause.py
+	@mkdir -p build/slew-cause
+	@FLOW_BUILD=$(E1_E0) openroad -no_splash -exit eco/e1/slew_cause.tcl > build/slew-cause/run.log 2>&1 || \
+	{ grep -v '^\[' build/slew-cause/run.log | tail -25; exit 1; }
+	@cat build/slew-cause/table.txt build/slew-cause/fix.txt
+
 .DEFAULT_GOAL := $(e1_default_goal)

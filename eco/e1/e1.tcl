@@ -143,3 +143,19 @@ proc e1_sta_name {name} {
     regsub -all {\\?([][])} $name {\\\1} name
     return $name
 }
+
+# Slack of the paths from the verdict_ready port and into the verdict_valid
+# port in functional mode, whose nets the change loads
+proc e1_port_figures {file label} {
+    foreach scene $::b0_scenes {
+        foreach {kind delay} {setup max hold min} {
+            foreach {name option port} {ready -from verdict_ready valid -to verdict_valid} {
+                set paths [find_timing_paths -path_delay $delay -scenes $scene $option [get_ports $port] -group_path_count 1]
+                if {![llength $paths]} {
+                    error "e1: no $kind path $option $port at $scene"
+                }
+                puts $file [format "%s_port_%s_%s_%s_ps %.1f" $label $name $kind $scene [get_property [lindex $paths 0] slack]]
+            }
+        }
+    }
+}

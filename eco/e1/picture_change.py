@@ -35,6 +35,11 @@ def net_segments(text, wanted, units):
             if token in ("ROUTED", "NEW", "FIXED", "COVER"):
                 layer = next(tokens)
                 points = []
+            elif token in ("RECT", "VIRTUAL"):
+                # a patch or a virtual pin is no wire segment
+                rest = next(tokens)
+                while rest != ")":
+                    rest = next(tokens)
             elif token == "(" and layer:
                 x, y = next(tokens), next(tokens)
                 rest = next(tokens)
