@@ -124,7 +124,6 @@ $(E1_FINAL)/tilcara.gds: $(E1_STAMPS)/gds
 # proof's copy of the netlist names the bit's spare flop after its RTL
 # register; the layout keeps the spare's name.
 E1_EQ := $(E1_BUILD)/equivalence
-E1_FLOP_RENAME = sed -e 's|^\( *SDFHx1_ASAP7_75t_L \)$(1) (|\1\\u_regs.verdict_held$$_DFFE_PP_  (|'
 e1-equivalence: $(E1_EQ)/round1.pass
 
 $(E1_EQ)/in/synth.v: $(E1_NETLIST) flow/eq_netlist.tcl
@@ -139,8 +138,8 @@ $(E1_EQ)/in/placed.v: $(E1_BUILD)/round1/tilcara.odb flow/eq_netlist.tcl
 	{ tail -25 $(E1_LOGS)/eq_round1.log; exit 1; }
 	@flop=$$(sed -n 's/^flop \([^ ]*\) .*/\1/p' $(E1_BUILD)/round1/summary.txt); \
 	mv $@ $(E1_EQ)/in/layout.v; \
-	$(call E1_FLOP_RENAME,$$flop) $(E1_EQ)/in/layout.v > $@; \
-	test $$(diff $(E1_EQ)/in/layout.v $@ | grep -c '^>') -eq 1 || { echo "e1: $$flop was not renamed once"; exit 1; }
+	sed -e 's|^\( *SDFHx1_ASAP7_75t_L \)'"$$flop"' (|\1\\u_regs.verdict_held$$_DFFE_PP_  (|' $(E1_EQ)/in/layout.v > $@; \
+	test $$(diff $(E1_EQ)/in/layout.v $@ | grep -c '^>') -eq 1 || { rm -f $@; echo "e1: $$flop was not renamed once"; exit 1; }
 
 $(E1_EQ)/round1.pass: SLOW_LIBRARIES += $(B0_VT_LIBRARIES)
 $(E1_EQ)/round1.pass: $(E1_EQ)/in/synth.v $(E1_EQ)/in/placed.v $(EQ_TEMPLATES)
@@ -161,14 +160,15 @@ e1-equivalence-set-off: $(E1_EQ)/in/synth.v $(E1_EQ)/in/placed.v $(EQ_TEMPLATES)
 	cp $(E1_EQ)/in/synth.v $(E1_EQ_SET_OFF)/in/synth.v
 	@gate=$$(awk '$$3 == "next_n" {print $$1}' $(E1_BUILD)/connect/spares.txt); \
 	tie=$$(awk '$$3 == "next_n" {print $$1}' $(E1_BUILD)/connect/spares.txt | sed 's/_[a-z]*$$/_tie_net/'); \
-	sed -e "/^ *AOI22x1_ASAP7_75t_L $$gate  (/,/;/s|(u_regs.verdict_held_net_set )|($$tie)|" \
+	sed -e '/^ *AOI22x1_ASAP7_75t_L '"$$gate"' (/,/;/s|(\\u_regs\.verdict_held_net_set )|('"$$tie"')|' \
 	    $(E1_EQ)/in/placed.v > $(E1_EQ_SET_OFF)/in/placed.v; \
 	test $$(diff $(E1_EQ)/in/placed.v $(E1_EQ_SET_OFF)/in/placed.v | grep -c '^>') -eq 1 || \
 	{ echo "e1: the copy does not leave off the set term at $$gate"; exit 1; }
 	@$(call EQ_JOB,placed,$(E1_EQ_SET_OFF)/placed.yaml,free)
 	@if ($(call EQ_RUN,$(E1_EQ_SET_OFF),placed)); then echo "e1: the proof passed with the set term left off"; exit 1; fi; \
 	grep -h 'Verdict' $(E1_EQ_SET_OFF)/placed.out | head -1; \
-	grep -q 'verdict_held' $(E1_EQ_SET_OFF)/placed.out $(E1_EQ_SET_OFF)/placed.json || \
+	grep -F 'u_regs.verdict_held$$_DFFE_PP_' $(E1_EQ_SET_OFF)/placed.out | head -3; \
+	grep -qF 'u_regs.verdict_held$$_DFFE_PP_' $(E1_EQ_SET_OFF)/placed.out || \
 	{ echo "e1: the failing proof does not name the bit's register"; exit 1; }
 
 # the spare map again, with the spares that E1 took into use marked
