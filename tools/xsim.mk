@@ -46,10 +46,11 @@ $(XSIM_BUILD)/placed.v: $(XSIM_FLOW)/placed.odb signoff/scripts/placed_netlist.t
 # passes on exit 0 with the testbench's PASS line, so a bench that ends early
 # fails too.
 XSIM_GATES := -nospecify
+XSIM_PASS_LINE := ^PASS 
 XSIM_RUN = mkdir -p $(XSIM_BUILD) && \
 	poppy sim --seed 1 --timescale 1ns/1ps $(2) > $(XSIM_BUILD)/$(1).log 2>&1; status=$$?; \
 	grep -v ': warning: ' $(XSIM_BUILD)/$(1).log | tail -20 | sed 's/^/$(1): /'; \
-	if [ $$status -eq 0 ] && ! grep -q '^PASS ' $(XSIM_BUILD)/$(1).log; then \
+	if [ $$status -eq 0 ] && ! grep -q '$(XSIM_PASS_LINE)' $(XSIM_BUILD)/$(1).log; then \
 		echo "$(1): no PASS line"; status=1; \
 	fi; \
 	exit $$status
@@ -86,7 +87,21 @@ scan-shift-final: $(XSIM_FINAL_NETLIST) $(XSIM_CELLS) $(XSIM_FLOW)/logs/scan_sti
 	@$(call XSIM_RUN,scan_shift_final,$(XSIM_GATES) --top scan_shift_tb -f $(XSIM_BUILD)/scan_chains_final.f \
 	$(XSIM_FINAL_NETLIST) $(XSIM_MODELS) tests/signoff/scan_shift_tb.sv)
 
+# One run of the top-level testbench on the routed netlist, in four states
+# from x: its source folder (the patched copy), a log name and its
+# plusargs. The package comes before the netlist, the model and testbench
+# after it.
+XSIM_BENCH_SRC ?= build/e1/src
+XSIM_BENCH_NAME ?= bench_final
+XSIM_BENCH_ARGS ?= +test=backpressure +seed=10 +core_first
+bench-final: XSIM_PASS_LINE := ^BENCH PASS$$
+bench-final: $(XSIM_FINAL_NETLIST) $(XSIM_CELLS)
+	@$(call XSIM_RUN,$(XSIM_BENCH_NAME),$(XSIM_GATES) --top tilcara_tb +incdir+$(XSIM_BENCH_SRC)/tb \
+	+incdir+$(XSIM_BENCH_SRC)/model $(XSIM_BENCH_SRC)/rtl/tilcara_pkg.sv $(XSIM_FINAL_NETLIST) $(XSIM_MODELS) \
+	$(XSIM_BENCH_SRC)/model/tilcara_model_pkg.sv $(XSIM_BENCH_SRC)/tb/tilcara_tb_pkg.sv $(XSIM_BENCH_SRC)/tb/tilcara_tb.sv \
+	$(XSIM_BENCH_ARGS))
+
 .PHONY: reset-xcheck reset-xcheck-rtl reset-xcheck-synth reset-xcheck-placed scan-shift reset-xcheck-final \
-	scan-shift-final
+	scan-shift-final bench-final
 
 .DEFAULT_GOAL := $(xsim_default_goal)
