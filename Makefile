@@ -422,6 +422,17 @@ scan-shift-e1: $(E1_FINAL)/tilcara.v $(E1_LOGS)/scan_stitch.log
 	@$(MAKE) --no-print-directory scan-shift-final XSIM_FINAL_NETLIST=$(E1_FINAL)/tilcara.v XSIM_BUILD=build/scripts-e1 \
 	XSIM_FLOW=$(E1_BUILD)
 
+# The testbench's runs that check STATUS bit 6 around holds and both
+# resets, on E1's routed netlist, whose new logic was wired by hand
+E1_NETLIST_RUNS := backpressure:+test=backpressure:+seed=10:+core_first core_reset:+test=core_reset:+seed=6 \
+	reg_reset:+test=reg_reset:+seed=7
+e1-netlist-bench: $(E1_FINAL)/tilcara.v $(E1_SRC)/design_files.f
+	@status=0; for run in $(E1_NETLIST_RUNS); do \
+	  $(MAKE) --no-print-directory bench-final XSIM_FINAL_NETLIST=$(E1_FINAL)/tilcara.v XSIM_BUILD=build/scripts-e1 \
+	  XSIM_BENCH_SRC=$(E1_SRC) XSIM_BENCH_NAME=bench_$${run%%:*} \
+	  XSIM_BENCH_ARGS="$$(echo $${run#*:} | tr ':' ' ') +period_ns=1.0" || status=1; \
+	done; exit $$status
+
 OWN_CHECKS := check-utilization check-vt-share check-clock-tree check-models \
 	b0-equivalence check-floorplan-b0 check-vt-share-b0 check-models-b0 reset-xcheck-b0 scan-shift-b0 \
 	c0-equivalence check-floorplan-c0 check-vt-share-c0 check-models-c0 reset-xcheck-c0 scan-shift-c0 \
