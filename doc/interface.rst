@@ -18,7 +18,7 @@ All ports except the register port and ``reg_clk`` are synchronous to ``clk``.
    * - ``clk``
      - in
      - 1
-     - core clock, 800 MHz (A0), 833 MHz (B0) or 1 GHz (C0 and D0)
+     - core clock, 800 MHz (A0), 833 MHz (B0) or 1 GHz (C0, D0, E0 and E1)
    * - ``rst_n``
      - in
      - 1
