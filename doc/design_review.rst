@@ -306,12 +306,52 @@ E0 adds to D0 spare clusters and a revision field that metal can set, and change
      - The plan kept ``dont_touch`` on every spare through every later ECO, so E1's first connection of a spare flop's clock would be refused.
      - minor
      - Only unused spares carry ``dont_touch``. A later ECO clears it on each spare that it takes into use, and the spare map records the change.
-     - integration notes, section Metal-only changes; tested in E1's round (not yet run)
+     - integration notes, section Metal-only changes; E1's connection step, which clears the flag and the tie net on each of its nine spares before connecting them (run ``e1round1``)
    * - E0-4
      - A 30 um grid over the rows left after macros, halos and the meter band gives about 25 clusters, and the 25 um bound held only as a straight line. Cells just above the south macro blocks are at least 26 um from any allowed site across the band.
      - minor
      - A staggered grid of 25 um, from the routed-distance bound, with extra clusters along both edges of the band, at both ends of each macro channel and beside the cells left more than 30 um away. That came to 62 clusters and 744 cells, more than the 35 to 50 clusters expected, and the worst routed distance is given by region (29.7, 29.9 and 29.6 um).
      - the spare map and the distance figures in ``runs/e0_eco.rst``; specification, section E0 revision
+
+Review of revision E1
+---------------------
+
+E1 adds ``STATUS`` bit 6 for verdicts held at the port and reads revision 0x03 in ``ID``, in the metal and via masks alone on E0's database (specification, section E1 revision). These findings concern that change. The first plan made E1 refuse ``KEY_DATA`` writes while an install is busy, and E1-1 is why it does not. The round and its checks are recorded in ``runs/e1_eco.rst``, the function checks in ``runs/e1_function.rst``. Test names are the runs of E1's testbench, the released testbench with D0's and E1's patches applied to a copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1-1
+     - A driver writes ``KEY_INSTALL`` for slot 1, then ``KEY_DATA0`` to ``3`` for slot 2 while ``STATUS`` bit 3 is still set, waits for the bit to clear and installs slot 2. With the planned refusal, slot 2 gets slot 1's key. The install takes its key in the cycle in which it starts, at most 70 cycles after its write is performed, and the next access is performed 80 or more ``clk`` cycles later, so no write can mix into an install. The interface's sentence that the install reads the key data throughout was wrong too.
+     - serious
+     - E1's function is a sticky ``STATUS`` bit for verdicts held at the port instead. The interface now says that the install takes ``KEY_DATA0`` to ``3`` in its start cycle, 2 to 70 cycles after the write is performed, and that waiting for bit 3 keeps a driver's next ``KEY_DATA`` write after it.
+     - interface, section Register port, from the RTL's install start; one simulation of ``keys`` and ``reg_reset``, made once and not kept as a check, measured the start 2 to 70 cycles after the write and 80 cycles or more between two performed accesses (``runs/e1_function.rst``); every run's ``ID`` check (0x51490303) and bit 6 check
+   * - E1-2
+     - The spare flop nearest the register block lies in the strip of chains 9 to 11, which hold 747 flops. Joining a chain of 746 needs two scan wires of about 50 um across other clock leaves, in metal only, with hold in shift at FF not assured, and a third long wire for the scan enable.
+     - moderate
+     - The flop joins the nearest ``clk`` chain between two flops near it (chain 11, between ``count_retry[17]`` and ``[22]``, 3.2 um), so chain 11 has 748 flops and the chains are within two flops. It takes the clock and scan enable of the member before it, on an ungated leaf beside that of bits 4 and 5. The chain check takes the spread as a setting, two on E1.
+     - E1's round record (shift hold at FF of the new hops, +23.0 and +29.3 ps); ``make scan-shift-e1`` with the new stitch record; ``make check-chains-e1``; ``tests/signoff/chain_balance.py``
+   * - E1-3
+     - The proof pairs registers by name at the same polarity, so the spare flop, named like a spare and with only an inverted output, has no partner.
+     - moderate
+     - The flop holds the bit's true value and the read and keep logic take its ``QN`` as the bit inverted. The proof's copy of the round netlist renames ``spare_57_flop`` to ``u_regs.verdict_held$_DFFE_PP_``, and the layout keeps the spare's name.
+     - ``make e1-equivalence`` (EQUIVALENT against E1's synthesis, registers paired by name)
+   * - E1-4
+     - Moving bit 8 from its ``TIELO`` to its ``TIEHI`` shows in sign-off's figures as one cell added and one removed, since it counts only connected cells, against a plan that says no cell changes. The same rule explains E0's 760 cells added against 768 new instances (the eight ``TIEHI`` cells that E0 left open).
+     - minor
+     - The record expects one cell added and one removed, and cites ``base_layers`` kept with no change as what shows that the change is metal-only.
+     - E1's sign-off, ``frozen`` (run ``signoff8-e1``); the connection step's check that all 877,172 instances keep master and place
+   * - E1-5
+     - A proof of the round against D0's synthesis fails for a round that leaves part of the new logic unconnected as well, because bit 8 and the extra register fail it anyway, and a refused job would count as a failure too.
+     - minor
+     - A copy of the round netlist with the set term on the cluster's tie net is proved against E1's synthesis, and the target passes only if it ends not equivalent and names the bit's register.
+     - ``make e1-equivalence-set-off`` (NOT-EQUIVALENT at ``u_regs.verdict_held$_DFFE_PP_:data``)
 
 Reset requirements and their tests
 ----------------------------------

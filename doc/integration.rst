@@ -6,7 +6,7 @@ Tilcara-QIV is one flat hardened block. The chip carries twelve copies between t
 Revisions
 ---------
 
-Five revisions are handed off. B0 and C0 are made from A0's routed database by timing ECO rounds alone, with the same RTL and outline, and are timed at shorter core periods. D0 is C0 with two more ``STATUS`` bits (interface document, section Register port), made from C0's routed database by a functional ECO, with C0's outline, pins, macros, power grid and clock, and the same 1.0 ns period. E0 is D0 with spare cells and a revision field that a metal change can set (specification, section E0 revision), made from D0's routed database with D0's function, outline, pins, macros, grid and clock tree. The register port and scan shift run at 10 ns in all five.
+Six revisions are handed off. B0 and C0 are made from A0's routed database by timing ECO rounds alone, with the same RTL and outline, and are timed at shorter core periods. D0 is C0 with two more ``STATUS`` bits (interface document, section Register port), made from C0's routed database by a functional ECO, with C0's outline, pins, macros, power grid and clock, and the same 1.0 ns period. E0 is D0 with spare cells and a revision field that a metal change can set (specification, section E0 revision), made from D0's routed database with D0's function, outline, pins, macros, grid and clock tree. E1 is E0 with ``STATUS`` bit 6 for held verdicts and revision 0x03 (specification, section E1 revision), made from E0's routed database by a change of metal and vias alone, which uses nine of E0's spares. The register port and scan shift run at 10 ns in all six.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +41,11 @@ Five revisions are handed off. B0 and C0 are made from A0's routed database by t
      - 1.0 ns
      - an ECO on D0's routed database (62 spare clusters and the revision field, 768 cells added, ``runs/e0_eco.rst``)
      - ``build/e0/views/``, ``make views-e0``
+   * - E1
+     - 1 GHz
+     - 1.0 ns
+     - a metal-only ECO on E0's routed database (9 spares used, bit 8 of the field moved, no cell added or moved, ``runs/e1_eco.rst``)
+     - ``build/e1/views/``, ``make views-e1``
 
 Hand-off views
 --------------
@@ -69,7 +74,7 @@ Each revision's views folder holds the same files:
    * - ``tilcara_func.sdc``, ``tilcara_shift.sdc``
      - the block's constraints in the functional and the scan shift mode
 
-The three SPEF files are the same file. ASAP7 has one set of extraction rules, so the wires have the same resistance and capacitance at every corner, and only the cells' Liberty changes. E0's SPEF is extracted from a database read from its DEF, since its routing was spliced in as DEF text. The same extraction of D0's DEF gives D0's own figures, so E0's views and D0's compare directly.
+The three SPEF files are the same file. ASAP7 has one set of extraction rules, so the wires have the same resistance and capacitance at every corner, and only the cells' Liberty changes. The SPEFs of E0 and E1 are extracted from a database read from their DEF, since their routing was spliced in as DEF text. The same extraction of the earlier revision's DEF gives that revision's own figures, so the views of D0, E0 and E1 compare directly.
 
 The SDC files are written by the timer from the constraints that the block was signed off with, after it has read them. They carry every number (periods, port delays, loads, derates and exceptions) and source no other file. The port delays count from a register inside the block (``-reference_pin``), so the files time the block alone, from its netlist and SPEF, as sign-off does. The functional SDC is at the revision's period.
 
@@ -109,9 +114,9 @@ Clocks and port budgets
      - scan shift
      - insertion delay at SS, TT and FF
    * - ``clk``
-     - 1.25 ns (A0), 1.2 ns (B0), 1.0 ns (C0, D0 and E0)
+     - 1.25 ns (A0), 1.2 ns (B0), 1.0 ns (C0 to E1)
      - 10 ns
-     - 324 ps, 238 ps and 189 ps, the mean arrival at the registers (sign-off run ``signoff3``; the trees of B0, C0, D0 and E0 are A0's; C0's swaps touched no clock cell, D0 adds two sinks to one leaf, and E0's spare flops are no sinks)
+     - 324 ps, 238 ps and 189 ps, the mean arrival at the registers (sign-off run ``signoff3``; the trees of B0 to E1 are A0's; C0's swaps touched no clock cell, D0 adds two sinks to one leaf, E0's spare flops are no sinks, and E1 adds one sink to one leaf)
    * - ``reg_clk``
      - 10 ns
      - 10 ns
@@ -236,9 +241,9 @@ E0 leaves spare clusters and a revision field in the layout (specification, sect
 
 A spare gate is taken into use by clearing its ``dont_touch`` first, then moving its inputs from the cluster's tie net to their new nets and connecting its output. The flag must go first, because a ``dont_touch`` flop blocks the connection of its clock (design review, finding E0-3), and gates are handled the same way. The cluster's other spares stay on its ``TIELO``.
 
-A spare flop takes its ``CLK`` from a ``clk`` leaf near it, an ungated leaf for logic on the ungated clock or the unit's gated leaf for logic behind a clock gate, and its ``SE`` from a flop on that leaf, as D0's two flops took both from ``u_regs.reset_seen``. It joins a scan chain between two members of one chain. The member before it drives its ``SI``, and its ``QN`` drives the ``SI`` of the member after. A ``clk`` flop goes into one of chains 0 to 14, which hold 746 or 747 flops since D0, so it goes into a chain of 746 to keep the chains within one flop of each other. The stitch record is then written again in its usual form, for the scan-shift script. Note that the flop becomes a new sink of the clock tree. Where the sign-off's ``[frozen]`` keeps the clock tree, it counts that sink as a change, so the flop is named among the check's exceptions with its reason. E0's own configuration names every spare flop (``spare_*_flop``) there, because the check counts an added flop as a change even with its clock pin tied low. A change made on E0 starts from E0's DEF, where the spares already stand, so its configuration names only the flops that it takes into use, and never E0's pattern, which would hide them.
+A spare flop takes its ``CLK`` from a ``clk`` leaf near it, an ungated leaf for logic on the ungated clock or the unit's gated leaf for logic behind a clock gate, and its ``SE`` from a flop on that leaf, as D0's two flops took both from ``u_regs.reset_seen``. It joins the nearest scan chain between two members near it. The member before it drives its ``SI``, and its ``QN`` drives the ``SI`` of the member after. A ``clk`` flop goes into one of chains 0 to 14, which hold 746 or 747 flops since D0. The nearest chain is taken even when it is one of 747, because a chain of 746 farther away would need scan wires across other leaves in metal alone (design review, finding E1-2). E1 did so, and its chains differ by two flops, which its chain check allows. The new scan hops are timed for hold in shift mode at FF. The stitch record is then written again in its usual form, for the scan-shift script. Note that the flop becomes a new sink of the clock tree. Where the sign-off's ``[frozen]`` keeps the clock tree, it counts that sink as a change, so the flop is named among the check's exceptions with its reason. E0's own configuration names every spare flop (``spare_*_flop``) there, because the check counts an added flop as a change even with its clock pin tied low. A change made on E0 starts from E0's DEF, where the spares already stand, so its configuration names only the flops that it takes into use, and never E0's pattern, which would hide them.
 
-A revision bit is moved within its pair. The AO22 of the bit has its ``A2`` input disconnected from one tie cell's net and connected to the other's, so only wiring and vias change. The two cells of a pair sit within a few um of each other beside the AO22. For revision 0x03, for example, bit 8's ``A2`` moves from its ``TIELO`` to its ``TIEHI``, and ``ID`` then reads 0x51490303.
+A revision bit is moved within its pair. The AO22's ``A2`` input stays on the bit's net, which loses the output of one tie cell of the pair and takes the other's, so only wiring and vias change. The two cells of a pair sit within a few um of each other beside the AO22. E1 moved bit 8 from its ``TIELO`` to its ``TIEHI`` this way, and ``ID`` reads 0x51490303. Sign-off counts only connected cells, so such a move shows as one cell added and one removed, while ``base_layers`` stays unchanged.
 
 The spare map is written again by the same script, given E0's map as the earlier one (``eco/e0/spare_map.py FINAL_DEF OUT_MAP runs/e0_spares.txt``), which marks every spare that is no longer unused as used, and committed with the change. A spare taken into use keeps its name, so only the map and the cell's connections show that it is used.
 
@@ -250,3 +255,6 @@ Such a change must run again:
 * the reset and scan scripts on the new netlist and stitch record
 * the views and their model check
 * sign-off, with ``[frozen]`` against E0's final DEF keeping ``base_layers`` (the same cells in the same places, fill included), which is what makes the change metal-only
+* the comparison of the two GDS files layer by layer (``eco/e1/mask_layers.py``), which gives the masks to remake
+
+E1, the first change made this way, taught a few things. A spare flop need not sit with its cluster: E0's legalization put several flops away from their clusters' gates, and E1's flop was found inside the register block, next to the chain members whose clock and scan enable it took. Logic near a port is best split so that one net crosses to the other side. E1 computes the held-verdict term next to the verdict port and sends that one net to the register block, rather than both port signals. A port net that gains a load is routed again whole, so the paths through it move by a few ps (the ``verdict_ready`` path lost 5.1 ps at SS on E1). Such paths are worth timing before the spares are chosen. The nets routed again include the clock leaf that gains the flop, so that leaf's other sinks move by under 1 ps. The flop's scan enable comes from a neighbour's net, a core reset leaf comes from D0's logic for bits 4 and 5, and both are routed again with their many pins. The cut points and spares are found by query and named in the round's table (``build/e1/connect/spares.txt``), which is easier to check than the layout. E1 used nine of E0's 682 unused spares, from two clusters, and 673 remain.

@@ -47,7 +47,7 @@ Runs
 
 ``signoff lock``: ``LOCK PASS``.
 
-The same twelve runs also passed in the team's simulator, which the Tools document names, on ``build/e1/src``, each in under 3 s. In Verilator, with the same bench, seeds 101 to 105 of every run but ``workload``, and ``backpressure`` at seed 102 with ``+core_first``, passed too (56 runs), and at ``+period_ns=1.0`` eleven of the twelve runs passed, with ``keys`` failing as noted below. The table of ``runs/runs.csv`` holds layout runs, so these runs have no row there.
+The same twelve runs also passed in the project's four-state simulator (``tools/README.rst``) on ``build/e1/src``, each in under 3 s. In Verilator, with the same bench, seeds 101 to 105 of every run but ``workload``, and ``backpressure`` at seed 102 with ``+core_first``, passed too (56 runs), and at ``+period_ns=1.0`` eleven of the twelve runs passed, with ``keys`` failing as noted below. The table of ``runs/runs.csv`` holds layout runs, so these runs have no row there.
 
 .. list-table:: Released design and E1
    :header-rows: 1
@@ -195,10 +195,15 @@ Every mutant in the new logic was caught, each by the bit 6 check in every read:
 
 All of them fall in ``verdict_hold`` and in the set and clear of ``verdict_held``. No draw reached the flop's output, the ``STATUS`` read of bit 6 or ``ID_VALUE``, and the broken designs above stand in for those. Every extra draw passed both bars. Its survivors are all outside the new logic, in released logic that E1 does not change. Two are in the register port: ``!core_side_reset`` stuck at 1 in ``perform`` (mutant 100 of seed 2, the survivor that D0's draws also left) and bit 20 of ``count_forward`` stuck at 0 (mutant 105 of seed 3), which no run counts far enough to reach.
 
+Finding E1-1
+------------
+
+The install takes ``install_key`` in the cycle in which it starts, which the RTL puts two cycles after the ``KEY_INSTALL`` write is performed, or later when the install waits for a token check in progress (up to 70 cycles). One simulation of ``keys`` and ``reg_reset``, made once and not kept as a check, measured the start 2 to 70 cycles after the write and at least 80 ``clk`` cycles between two performed accesses. So a ``KEY_DATA`` write that follows a ``KEY_INSTALL`` through the register port always lands after the install has taken its key, and the interface's sentence now says when the key is taken.
+
 Not checked
 -----------
 
-* The netlist simulations (sign-off's gatesim) of E1's runs. ``make e1-function`` leaves them out, and they need E1's layout.
+* The netlist simulations of E1's runs in ``make e1-function``, which leaves them out because they need E1's layout. Sign-off's gatesim runs every test on E1's netlists, and ``make e1-netlist-bench`` runs ``backpressure``, ``core_reset`` and ``reg_reset`` on the routed netlist (``runs/e1_eco.rst``).
 * The simulator runs are not a make target. They were run by hand from a file list of ``build/e1/src``, the project's model of the kit's clock gate and the memory models.
 * The hold in a clear's own cycle is checked only through the sweep's assumption that a read and a write raised at the same point are performed at the same offset. It is true of the RTL at both clock periods tried (offset 7 at 1.25 ns, 8 at 1.0 ns), but the interface does not promise it.
 * ``keys`` fails at ``+period_ns=1.0`` (``bench: the second KEY_INSTALL writes did not meet both a busy and an idle key store``) on D0's bench and on E1's alike. Sign-off runs the bench at 1.25 ns, where it passes.
