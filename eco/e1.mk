@@ -175,10 +175,10 @@ e1-equivalence-set-off: $(E1_EQ)/in/synth.v $(E1_EQ)/in/placed.v $(EQ_TEMPLATES)
 e1-spares: $(E1_FINAL)/tilcara.def eco/e0/spare_map.py runs/e0_spares.txt
 	python3 eco/e0/spare_map.py $(E1_FINAL)/tilcara.def runs/e1_spares.txt runs/e0_spares.txt
 
-# the mask layers whose shapes differ between E0's and E1's GDS
-e1-masks: $(E1_BUILD)/masks.txt
-$(E1_BUILD)/masks.txt: eco/e1/mask_layers.py $(E1_E0)/final/tilcara.gds $(E1_FINAL)/tilcara.gds
-	$(PYTHON_EXE) eco/e1/mask_layers.py $(E1_E0)/final/tilcara.gds $(E1_FINAL)/tilcara.gds $@
+# the mask layers whose shapes differ between E0's and E1's GDS, committed
+# with the record
+e1-masks: $(E1_E0)/final/tilcara.gds $(E1_FINAL)/tilcara.gds eco/e1/mask_layers.py
+	$(PYTHON_EXE) eco/e1/mask_layers.py $(E1_E0)/final/tilcara.gds $(E1_FINAL)/tilcara.gds runs/e1_masks.txt
 
 # E1's own checks, with the spares still unused left out by their
 # connections

@@ -80,3 +80,19 @@ tilcara_e0,setup_slack_ns,0.010536
 tilcara_e0,synth_cells,50983
 tilcara_e0,timed_endpoints,50608
 tilcara_e0,wire_length_um,851805
+tilcara_e1,bench_cycles_per_initial,220.66
+tilcara_e1,bench_engines,3
+tilcara_e1,cell_area_um2,9933.41
+tilcara_e1,core_area_um2,54608.5
+tilcara_e1,die_area_um2,55683.9
+tilcara_e1,engine_cycles_per_initial,661.98
+tilcara_e1,excepted_endpoints,4236
+tilcara_e1,exceptions,8
+tilcara_e1,hold_slack_ns,0.009159
+tilcara_e1,max_delays_ns,11
+tilcara_e1,period_ns,1
+tilcara_e1,power_mw,144.235
+tilcara_e1,setup_slack_ns,0.009599
+tilcara_e1,synth_cells,51029
+tilcara_e1,timed_endpoints,50611
+tilcara_e1,wire_length_um,851963
