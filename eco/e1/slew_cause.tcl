@@ -3,7 +3,7 @@
 set here [file dirname [info script]]
 source [file join $here .. .. flow settings.tcl]
 source [file join $here .. .. signoff scripts spare_cells.tcl]
-set helper [file join $here slew_cause.py]
+set parser [file join $here slew_cause.py]
 
 # The SDC takes its own A0 period, as in the clock-slew check.
 unset clk_period
@@ -172,7 +172,7 @@ puts "slew_cause: [llength $buffer_pins] tree buffer inputs, [llength $over] ove
 # routing of the nets, from the DEF
 set over_nets [lsort -unique [lmap pin $over {get_full_name [get_nets -of_objects $pin]}]]
 set route [dict create]
-foreach line [split [exec python3 $helper routes $def_file {*}$over_nets] \n] {
+foreach line [split [exec python3 $parser routes $def_file {*}$over_nets] \n] {
     set fields [split $line]
     dict set route [lindex $fields 0] [lrange $fields 1 end]
 }
@@ -282,7 +282,7 @@ foreach driver $drivers {
         if {[pin_slew $pin typical] <= $bar} continue
         string map {/ :} [get_full_name $pin]
     }]
-    set moved [lmap name [exec python3 $helper branch $spef_file [get_full_name $net] {*}$far] {string map {: /} $name}]
+    set moved [lmap name [exec python3 $parser branch $spef_file [get_full_name $net] {*}$far] {string map {: /} $name}]
     set xs [lmap name $moved {lindex [location [get_pins $name]] 0}]
     set ys [lmap name $moved {lindex [location [get_pins $name]] 1}]
     set place [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
@@ -297,7 +297,7 @@ foreach driver $drivers {
 }
 close $cuts
 if {[dict size $moved_loads]} {
-    puts [exec python3 $helper split $spef_file $out/cuts.txt $out/split.spef]
+    puts [exec python3 $parser split $spef_file $out/cuts.txt $out/split.spef]
     foreach scene $scenes {
         read_spef -corner $scene $out/split.spef
     }
