@@ -246,7 +246,7 @@ Hold, power and IR drop are E0's. Setup at SS is 0.9 ps lower, because the worst
 Own checks of every revision from a clean checkout
 --------------------------------------------------
 
-In a fresh clone with an empty build folder, ``make e1 views-e1 e1-equivalence e1-netlist-bench check-chains-e1`` built A0 to E1 at commit 7936906. At commit 58f0658 (whose changes since touch only records and the mask table's target), one make call in the same clone then built the rest of what ``make signoff`` builds before its sign-off runs and ran every target of ``OWN_CHECKS`` in turn, as ``make signoff`` does. Later commits change only records, documents and ``eco/e1/slew_cause.tcl``. The sign-off command itself was not run. The final DEFs of A0, C0, D0, E0 and E1 came out byte for byte those of runs ``route21``, ``c0round1``, ``d0round1``, ``e0round1`` and ``e1round1`` (md5 ``e1218f8b``, ``f56a85b9``, ``6f8bb8c4``, ``4fb1e8c8`` and ``d118c463``). Of the 52 own checks, 46 passed, and the six clock-slew checks failed, each on the same 13 tree buffer inputs (worst 67.1 ps at TT), the listed miss above. Release 1.5, the whole ``make signoff`` from a clean checkout with the sign-off runs of A0 to E1, has not been run.
+In a fresh clone with an empty build folder, ``make e1 views-e1 e1-equivalence e1-netlist-bench check-chains-e1`` built A0 to E1 at commit 7936906. At commit 58f0658 (whose changes since touch only records and the mask table's target), one make call in the same clone then built the rest of what ``make signoff`` builds before its sign-off runs and ran every target of ``OWN_CHECKS`` in turn, as ``make signoff`` does. Later commits change only records, documents and ``eco/e1/slew_cause.tcl``. The sign-off command itself was not run. The final DEFs of A0, C0, D0, E0 and E1 came out byte for byte those of runs ``route21``, ``c0round1``, ``d0round1``, ``e0round1`` and ``e1round1`` (md5 ``e1218f8b``, ``f56a85b9``, ``6f8bb8c4``, ``4fb1e8c8`` and ``d118c463``). Of the 52 own checks, 46 passed, and the six clock-slew checks failed, each on the same 13 tree buffer inputs (worst 67.1 ps at TT), the listed miss above. Release 1.5 then ran the whole ``make signoff``, sign-off runs of A0 to E1 included, from another clean checkout at commit c8a8bc8, with the same DEFs and the same 46 of 52 own checks passing (run ``release-1.5``, ``runs/release.rst``).
 
 What went unchecked
 -------------------

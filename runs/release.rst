@@ -1,6 +1,40 @@
 Release runs
 ============
 
+Release 1.5 (commit c8a8bc8)
+-----------------------------
+
+Release 1.5 adds revision E1 at 1 GHz, the first change in the metal and via masks alone: E0 with ``STATUS`` bit 6 (``VERDICT_HELD``), set by every ``clk`` cycle in which ``verdict_valid`` is high and ``verdict_ready`` low, and ``ID`` revision 0x03. Its RTL, model and testbench changes are patches in ``eco/e1/`` applied after D0's to a copy, and its layout is E0's routed database with nine of E0's spare cells connected and bit 8 of the revision field moved to its TIEHI, 22 nets routed again with every other net held, and no cell added, removed, moved or resized (``eco/e1/``, ``runs/e1_eco.rst``, ``runs/e1_function.rst``). A0 to E0 are unchanged.
+
+From a clean checkout of commit c8a8bc8 in a folder of its own, with an empty build folder, a plain ``make signoff`` ran every step and ended with exit 2 after 330 minutes (run ``release-1.5``). It rebuilt A0 to GDS, B0, C0, D0, E0 and E1 through their rounds, D0's and E1's patched copies and their synthesis, and the views of all six. The final DEFs were byte for byte those of runs ``route21`` (A0, md5 ``e1218f8b``, and B0), ``c0round1`` (C0, md5 ``f56a85b9``), ``d0round1`` (D0, md5 ``6f8bb8c4``), ``e0round1`` (E0, md5 ``4fb1e8c8``) and ``e1round1`` (E1, md5 ``d118c463``, the layout of ``signoff8-e1``). Of the 52 own checks that it runs, 46 passed and the six clock-slew checks, ``check-clock-slew-a0`` to ``-e1``, failed on the listed miss: the same 13 clock tree buffer inputs over the tree builder's 60 ps at TT (67.1 ps), whose cause, four long M6 and M7 nets behind ``BUFx12f`` drivers, is given in ``runs/e1_eco.rst``. Those six alone give the non-zero exit. The reset and scan scripts on every netlist of the six revisions, utilization, Vt share, chains (E1 with its spread of two) and clock tree, the equivalence proofs of every round (E0's and E1's with their failing copies failing as they must), E1's netlist runs of the bench, the floorplan comparisons, and the model check of all six revisions at SS and FF passed.
+
+.. list-table:: Verdicts of ``release-1.5``
+   :header-rows: 1
+
+   * - revision
+     - verdict
+     - figures
+   * - A0, ``signoff/tilcara.toml``
+     - SIGNOFF PASS, 29 checks pass
+     - setup +139.3 ps at 1.25 ns (SS), hold +9.0 ps (FF), 129.16 mW, IR drop 1.11%
+   * - B0, ``signoff/tilcara_b0.toml``
+     - SIGNOFF OPEN, 28 checks pass; open only ``frozen`` and ``goals``, the two ``tool:`` rows, tried again with signoff 1.6d and stopping as before ("frozen.start is the final layout itself"), since B0's DEF equals A0's
+     - setup +114.3 ps at 1.2 ns, hold +9.0 ps, 131.66 mW, IR drop 1.13%
+   * - C0, ``signoff/tilcara_c0.toml``
+     - SIGNOFF PASS, 30 checks pass, ``record`` among them
+     - setup +10.5 ps at 1.0 ns, hold +9.2 ps, 144.22 mW, IR drop 1.22%
+   * - D0, ``signoff/tilcara_d0.toml``
+     - SIGNOFF PASS, 30 checks pass, ``record`` against ``signoff6-d0`` among them
+     - setup +10.5 ps at 1.0 ns, hold +9.2 ps, 144.23 mW, IR drop 1.22%; ``frozen`` against C0 passes
+   * - E0, ``signoff/tilcara_e0.toml``
+     - SIGNOFF PASS, 30 checks pass, ``record`` against ``signoff7-e0`` among them
+     - setup +10.5 ps at 1.0 ns, hold +9.2 ps, 144.23 mW, IR drop 1.22%; ``frozen`` against D0 with the clock tree kept passes
+   * - E1, ``signoff/tilcara_e1.toml``
+     - SIGNOFF PASS, 30 checks pass, ``record`` against ``signoff8-e1`` among them
+     - setup +9.6 ps at 1.0 ns, hold +9.2 ps, 144.23 mW, IR drop 1.22%; ``frozen`` against E0 keeping base layers and clock tree passes (spare_57_flop excepted): 1 cell added and 1 removed (bit 8's tie cells), 0 resized or moved, 22 nets routed again
+
+The figures of A0 to E0 equal those of ``release-1.4`` to the digits shown, and E1's those of ``signoff8-e1``. Later commits add only this record and the README's lines on it.
+
 Release 1.4 (commit 94f2607)
 -----------------------------
 

@@ -43,3 +43,4 @@ signoff7-e0,2026-12-26,b711755,sign-off,1.00,0.0105,0.000,0.0092,334 tracks on 3
 release-1.4,2026-12-27,94f2607,sign-off,1.00,0.0105,0.000,0.0092,334 tracks on 330 edges,0,28798.1,"clean checkout, plain make signoff, exit 2 after 251 min on the one listed miss check-clock-slew-e0: A0 PASS (29), B0 OPEN on its two tool rows (28 pass), C0 PASS (30), D0 PASS (30), E0 PASS (30); DEFs equal to route21, c0round1, d0round1 and e0round1; E0 figures as signoff7-e0"
 e1round1,2026-12-27,614a83e,eco,1.00,0.0051,0,0.0097,,0,28798.1,"E1 on the database of e0round1, metal only: 9 spares connected (spare_01 and spare_57 with its flop), bit 8 of the field moved to its TIEHI, no cell added or moved; 22 nets routed with every other net held, 0 router markers; verdict_ready path +13.3 to +8.2 ps at SS, block WNS unchanged (+5.1 ps SS, hold +9.7 ps FF); clock arrivals within 0.86 ps; proved equal to E1's synthesis"
 signoff8-e1,2026-12-27,6625eaf,sign-off,1.00,0.0096,0.000,0.0092,334 tracks on 330 edges,0,28798.1,"E1 with --record: SIGNOFF PASS, 29 checks pass; frozen against E0 keeping base layers and clock tree passes with 1 cell added and 1 removed (bit 8's tie cells), 0 moved, 22 nets routed again, spare_57_flop excepted; worst setup now the verdict_ready path; IR 1.22% (VSS); power 144.23 mW"
+release-1.5,2026-12-27,c8a8bc8,sign-off,1.00,0.0096,0.000,0.0092,334 tracks on 330 edges,0,28798.1,"clean checkout, plain make signoff, exit 2 after 330 min on the six listed misses check-clock-slew-a0 to -e1 (46 of 52 own checks pass): A0 PASS (29), B0 OPEN on its two tool rows (28 pass), C0 PASS (30), D0 PASS (30), E0 PASS (30), E1 PASS (30, record against signoff8-e1); DEFs equal to route21, c0round1, d0round1, e0round1 and e1round1; E1 figures as signoff8-e1"
