@@ -23,10 +23,11 @@ NETLIST := $(BUILD)/synth/tilcara.v
 PLACED_DEF := $(BUILD)/placed.def
 EARLY_CONFIG ?= signoff/tilcara.toml
 
-# D0 reads the file lists above, E0 D0's and E1 both
+# D0 reads the file lists above, E0 D0's, and E1 and F0 read both
 include eco/d0.mk
 include eco/e0.mk
 include eco/e1.mk
+include eco/f0.mk
 
 .PHONY: synth floorplan place report equivalence early check-floorplan picture ci-flow clean-flow FORCE units function model ci signoff \
 	cts route final gds full check-utilization check-vt-share check-clock-tree picture-final doc-picture views paths \
