@@ -1,15 +1,61 @@
-# usage: [FLOW_BUILD=build/flow] openroad -no_splash -exit signoff/scripts/clock_slew.tcl
+# usage: [FLOW_BUILD=build/flow] [CLOCK_SLEW_SDC=constraints/tilcara_func.sdc] [CLOCK_SLEW_MODE=func]
+#        openroad -no_splash -exit signoff/scripts/clock_slew.tcl
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
 source [file join [file dirname [info script]] spare_cells.tcl]
 
 # The SDC takes its own A0 period, not the flow's B0 one.
 unset clk_period
 
-# The tree builder's slew limit is 60 ps, and the first full pass judged it
-# at TT. CLOCK_SLEW_BAR moves the bar for the check's own test only.
-set bar 60.0
-if {[info exists ::env(CLOCK_SLEW_BAR)]} {
-    set bar $::env(CLOCK_SLEW_BAR)
+proc stop {text} {
+    puts "clock_slew: $text"
+    puts "clock_slew: FAIL"
+    exit 1
+}
+
+set sdc constraints/tilcara_func.sdc
+if {[info exists ::env(CLOCK_SLEW_SDC)]} {
+    set sdc $::env(CLOCK_SLEW_SDC)
+}
+set mode func
+if {[info exists ::env(CLOCK_SLEW_MODE)]} {
+    set mode $::env(CLOCK_SLEW_MODE)
+}
+
+# A clock-path transition limit in the SDC binds at every corner, in the
+# SDC's units (ps). Without one, the bar is the tree builder's 60 ps target,
+# judged at TT as the first full pass did. CLOCK_SLEW_BAR moves that bar for
+# the check's own test only.
+if {![file readable $sdc]} {
+    stop "$sdc is missing"
+}
+set limit ""
+set file [open $sdc]
+set number 0
+while {[gets $file line] >= 0} {
+    incr number
+    if {![regexp {^\s*set_max_transition\M} $line]} {
+        continue
+    }
+    if {![regexp {^\s*set_max_transition\s+-clock_path\s+([0-9]+(?:\.[0-9]+)?)\s+\[all_clocks\]\s*(#.*)?$} $line -> value]} {
+        stop "$sdc:$number is a transition limit that the check does not read: $line"
+    }
+    if {$limit ne ""} {
+        stop "$sdc:$number sets a second clock-path transition limit"
+    }
+    set limit $value
+}
+close $file
+if {$limit ne ""} {
+    set bar $limit
+    set judged {typical slow fast}
+    set source "$sdc"
+} else {
+    set bar 60.0
+    if {[info exists ::env(CLOCK_SLEW_BAR)]} {
+        set bar $::env(CLOCK_SLEW_BAR)
+    }
+    set judged {typical}
+    set source "the tree builder's target"
 }
 
 # libraries at TT, as the flow's final report reads them, with SS and FF for
@@ -30,12 +76,6 @@ foreach scene $scenes {
     }
 }
 
-proc stop {text} {
-    puts "clock_slew: $text"
-    puts "clock_slew: FAIL"
-    exit 1
-}
-
 # final layout, its parasitics for each corner
 foreach file [list $build/final/tilcara.def $build/final/tilcara.spef] {
     if {![file readable $file]} {
@@ -47,7 +87,7 @@ foreach scene $scenes {
     read_spef -corner $scene $build/final/tilcara.spef
 }
 set clock_tree_built 1
-read_sdc constraints/tilcara_func.sdc
+read_sdc $sdc
 
 # register and clock gate clock pins, unused spares left out
 set spares [unused_spares]
@@ -64,12 +104,21 @@ foreach master $macro_masters {
 # through the clock gates
 set gate_cells [lsort -unique [lmap pin $gate_pins {get_full_name [$pin instance]}]]
 set buffer_pins {}
+set port_pins {}
+set other_pins {}
 set seen {}
 set work {}
 foreach clock [all_clocks] {
     foreach port [get_property $clock sources] {
-        lappend work [get_nets [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getName]]
+        set port_net [get_nets [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getName]]
+        lappend work $port_net
+        lappend port_pins {*}[get_pins -quiet -of_objects $port_net -filter "direction == input"]
     }
+}
+set port_names [lmap pin $port_pins {get_full_name $pin}]
+set sink_names [dict create]
+foreach pin [concat $flop_pins $gate_pins $macro_pins] {
+    dict set sink_names [get_full_name $pin] 1
 }
 while {[llength $work]} {
     set net [lindex $work end]
@@ -86,9 +135,12 @@ while {[llength $work]} {
         set lib_cell [get_property $cell liberty_cell]
         set gate [expr {[get_full_name $cell] in $gate_cells}]
         if {!$gate && ![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]} {
+            if {![dict exists $sink_names [get_full_name $pin]] && [get_full_name $pin] ni $port_names} {
+                lappend other_pins $pin
+            }
             continue
         }
-        if {!$gate} {
+        if {!$gate && [get_full_name $pin] ni $port_names} {
             lappend buffer_pins $pin
         }
         foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
@@ -106,42 +158,69 @@ proc pin_slew {pin scene} {
     expr {max($rise, $fall)}
 }
 
-set groups [list registers $flop_pins gates $gate_pins macros $macro_pins buffers $buffer_pins]
-set pins [concat $flop_pins $gate_pins $macro_pins $buffer_pins]
-puts [format "pins       %d read: %d register, %d clock gate and %d macro clock pins, %d tree buffer inputs" \
-    [llength $pins] [llength $flop_pins] [llength $gate_pins] [llength $macro_pins] [llength $buffer_pins]]
-if {![llength $flop_pins] || ![llength $buffer_pins]} {
-    stop "no register clock pin or no tree buffer found"
+set groups [list ports $port_pins registers $flop_pins gates $gate_pins macros $macro_pins buffers $buffer_pins \
+    others $other_pins]
+set pins [concat $port_pins $flop_pins $gate_pins $macro_pins $buffer_pins $other_pins]
+puts [format "pins       %d read: %d port first-cell, %d register, %d clock gate and %d macro clock pins, %d tree buffer inputs, %d other" \
+    [llength $pins] [llength $port_pins] [llength $flop_pins] [llength $gate_pins] [llength $macro_pins] \
+    [llength $buffer_pins] [llength $other_pins]]
+if {![llength $port_pins] || ![llength $flop_pins] || ![llength $buffer_pins]} {
+    stop "no port first cell, register clock pin or tree buffer found"
 }
+set tags {typical TT slow SS fast FF}
+puts "bar        [format %g $bar] ps from $source, judged in mode $mode at [join [lmap scene $judged {dict get $tags $scene}] {, }]"
 
-# worst of each group at TT against the bar, the worst of all at SS and FF
-set over {}
+# every pin at every corner; the worst of each group and of all
+set slews [dict create]
+set over [dict create]
 foreach scene $scenes {
     set worst {}
+    set count 0
     foreach {group group_pins} $groups {
         set group_worst {}
         foreach pin $group_pins {
+            set name [get_full_name $pin]
             set pin_worst [pin_slew $pin $scene]
-            if {$scene eq "typical" && $pin_worst > $bar} {
-                lappend over [get_full_name $pin]
+            dict set slews $name $scene $pin_worst
+            if {$scene in $judged && $pin_worst > $bar} {
+                dict set over $name $group
+                incr count
             }
             if {![llength $group_worst] || $pin_worst > [lindex $group_worst 0]} {
-                set group_worst [list $pin_worst [get_full_name $pin]]
+                set group_worst [list $pin_worst $name]
             }
         }
-        if {$scene eq "typical" && [llength $group_worst]} {
-            puts [format "%-10s TT %.1f ps at %s" $group {*}$group_worst]
+        if {[llength $group_worst]} {
+            puts [format "%-10s %s %.1f ps at %s" $group [dict get $tags $scene] {*}$group_worst]
         }
         if {[llength $group_worst] && (![llength $worst] || [lindex $group_worst 0] > [lindex $worst 0])} {
             set worst $group_worst
         }
     }
-    set note [expr {$scene eq "typical" ? [format "bar %g ps, %d pins over" $bar [llength $over]] : "for information"}]
-    puts [format "worst      %s %.1f ps at %s, %s" [dict get $scene_names $scene] {*}$worst $note]
+    set note [expr {$scene in $judged ? [format "bar %g ps, %d pins over" $bar $count] : "for information"}]
+    puts [format "worst      %s %.1f ps at %s, %s" [dict get $tags $scene] {*}$worst $note]
 }
 
-if {[llength $over]} {
-    puts [format "miss       %d clock pins over %g ps at TT: %s" [llength $over] $bar [join [lrange $over 0 4] {, }]]
+# pins over the bar with their driving nets, for the record
+if {[info exists ::env(CLOCK_SLEW_TABLE)]} {
+    set table [open $::env(CLOCK_SLEW_TABLE) w]
+    puts $table "# generated by signoff/scripts/clock_slew.tcl: clock pins over [format %g $bar] ps in mode $mode, slews in ps"
+    puts $table [format "%-44s %-9s %6s %6s %6s  %-30s %s" pin group TT SS FF net driver]
+    dict for {name group} $over {
+        set net [get_nets -of_objects [get_pins $name]]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        set driver_name [expr {[llength $driver] ? [get_full_name [lindex $driver 0]] : "port"}]
+        puts $table [format "%-44s %-9s %6.1f %6.1f %6.1f  %-30s %s" $name $group \
+            [dict get $slews $name typical] [dict get $slews $name slow] [dict get $slews $name fast] \
+            [get_full_name $net] $driver_name]
+    }
+    close $table
+}
+
+if {[dict size $over]} {
+    set names [dict keys $over]
+    puts [format "miss       %d clock pins over %g ps at %s: %s" [llength $names] $bar \
+        [join [lmap scene $judged {dict get $tags $scene}] {, }] [join [lrange $names 0 4] {, }]]
     puts "clock_slew: FAIL"
     exit 1
 }
