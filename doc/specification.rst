@@ -134,6 +134,8 @@ Revision E0 changes no function and has no RTL, model or testbench change. D0's 
 
 Revision E1 adds one status bit to E0 in the metal and via masks alone. The chip's egress scheduler serves twelve of these blocks, and software can count each block's verdicts but cannot tell whether the egress held them. A held verdict is the first sign of a congested egress, and a long hold stalls the decision stage and then the ingress. E1 is also the first use of E0's spare cells (section E1 revision).
 
+Revision F0 keeps E1's function, with ``ID`` revision 0x04 set by the revision field's ties, and changes the clock tree. The tree was built to the tree builder's 60 ps slew target on placement estimates. Once routed and extracted, 13 inputs of tree buffers read over 60 ps at TT (67.1 ps) and 43 pins read over it at SS (78.0 ps), on nine nets, while the constraints set no clock-path transition and sign-off's own clock check reads register clock pins at TT alone (``runs/e1_eco.rst``). The tree misses its own target once routed, most at SS, and the requirements call for a tree that meets the clock-path limit. A production SDC bounds the clock edge, because a slow edge adds jitter from supply noise and makes the tree's delay less certain than the 5% on-chip variation of the constraints assumes. The released revisions keep their trees (section F0 revision).
+
 .. image:: layout_placed.png
    :alt: placed layout
 
