@@ -35,7 +35,7 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.25,
+      "period_ns": 1.0,
       "target_ns": 1.25
     },
     {
