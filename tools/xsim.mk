@@ -101,7 +101,19 @@ bench-final: $(XSIM_FINAL_NETLIST) $(XSIM_CELLS)
 	$(XSIM_BENCH_SRC)/model/tilcara_model_pkg.sv $(XSIM_BENCH_SRC)/tb/tilcara_tb_pkg.sv $(XSIM_BENCH_SRC)/tb/tilcara_tb.sv \
 	$(XSIM_BENCH_ARGS))
 
+# The same run on a patched copy of the RTL, with the project's model of the
+# kit's clock gate and the memory models. Its file list names the copy's
+# RTL, and the model and testbench come after it.
+XSIM_BENCH_LIST ?= $(XSIM_BENCH_SRC)/design_files.f
+bench-rtl: XSIM_PASS_LINE := ^BENCH PASS$$
+bench-rtl: $(XSIM_BENCH_LIST)
+	@$(call XSIM_RUN,$(XSIM_BENCH_NAME),--threads 1 --top tilcara_tb +incdir+$(XSIM_BENCH_SRC)/tb \
+	+incdir+$(XSIM_BENCH_SRC)/model -f $(XSIM_BENCH_LIST) sim/cells/ICGx2_ASAP7_75t_L.v \
+	models/fakeram7_64x256.v models/fakeram_256x64.v models/fakeram_256x128.v \
+	$(XSIM_BENCH_SRC)/model/tilcara_model_pkg.sv $(XSIM_BENCH_SRC)/tb/tilcara_tb_pkg.sv $(XSIM_BENCH_SRC)/tb/tilcara_tb.sv \
+	$(XSIM_BENCH_ARGS))
+
 .PHONY: reset-xcheck reset-xcheck-rtl reset-xcheck-synth reset-xcheck-placed scan-shift reset-xcheck-final \
-	scan-shift-final bench-final
+	scan-shift-final bench-final bench-rtl
 
 .DEFAULT_GOAL := $(xsim_default_goal)
