@@ -48,4 +48,18 @@ $(F0_NETLIST): $(F0_STAMPS)/synth
 f0-function: $(F0_SRC)/design_files.f
 	signoff run signoff/tilcara_f0.toml --only design,bench,coverage,mutants --out build/signoff-function-f0 -j 4
 
+# F0's twelve testbench runs in the project's simulator, each at the period
+# F0_SIM_PERIOD instead of the 1.0 ns that its design file gives
+F0_SIM_PERIOD ?= 1.0
+F0_SIM_RUNS := $(shell python3 -c "import json; print(' '.join('@'.join(word for word in run.split() \
+	if not word.startswith('+period_ns=')) for run in json.load(open('eco/f0/design.json'))['bench']['plusargs']))")
+
+.PHONY: f0-bench-sim
+f0-bench-sim: $(F0_SRC)/design_files.f
+	@status=0; index=0; for run in $(F0_SIM_RUNS); do \
+	  index=$$((index + 1)); \
+	  $(MAKE) --no-print-directory bench-rtl XSIM_BUILD=build/scripts-f0 XSIM_BENCH_SRC=$(F0_SRC) \
+	  XSIM_BENCH_NAME=bench_$${index}_$(F0_SIM_PERIOD) XSIM_BENCH_ARGS="$$(echo $$run | tr '@' ' ') +period_ns=$(F0_SIM_PERIOD)" || status=1; \
+	done; exit $$status
+
 .DEFAULT_GOAL := $(f0_default_goal)
