@@ -231,10 +231,11 @@ $(eval $(call revision_views,$(C0_BUILD),$(C0_PERIOD)))
 $(eval $(call revision_views,$(D0_BUILD),$(C0_PERIOD)))
 $(eval $(call revision_views,$(E0_BUILD),$(C0_PERIOD)))
 $(eval $(call revision_views,$(E1_BUILD),$(C0_PERIOD)))
+$(eval $(call revision_views,$(F0_BUILD),$(C0_PERIOD)))
 $(BUILD)/final.odb: $(FINAL)/tilcara.def ;
 
 .PHONY: views-b0 views-c0 views-d0 views-e0 views-e1 check-models check-models-b0 check-models-c0 \
-	check-models-d0 check-models-e0 check-models-e1 reset-xcheck-b0 scan-shift-b0 reset-xcheck-c0 scan-shift-c0 \
+	check-models-d0 check-models-e0 check-models-e1 check-models-f0 views-f0 reset-xcheck-f0 scan-shift-f0 reset-xcheck-b0 scan-shift-b0 reset-xcheck-c0 scan-shift-c0 \
 	reset-xcheck-d0 scan-shift-d0 reset-xcheck-e0 scan-shift-e0 reset-xcheck-e1 scan-shift-e1
 views: $(call revision_view_files,$(BUILD))
 views-b0: $(call revision_view_files,$(B0_BUILD))
@@ -242,6 +243,7 @@ views-c0: $(call revision_view_files,$(C0_BUILD))
 views-d0: $(call revision_view_files,$(D0_BUILD))
 views-e0: $(call revision_view_files,$(E0_BUILD))
 views-e1: $(call revision_view_files,$(E1_BUILD))
+views-f0: $(call revision_view_files,$(F0_BUILD))
 
 # The Liberty models at SS and FF against the block's own timing at the same
 # corner: the block in a session of its own, then the model in a wrapper.
@@ -270,6 +272,8 @@ check-models-e0: $(foreach corner,$(MODEL_CHECK_CORNERS),$(E0_BUILD)/views/tilca
 	$(call model_check,$(E0_BUILD),$(C0_PERIOD))
 check-models-e1: $(foreach corner,$(MODEL_CHECK_CORNERS),$(E1_BUILD)/views/tilcara_$(corner).lib)
 	$(call model_check,$(E1_BUILD),$(C0_PERIOD))
+check-models-f0: $(foreach corner,$(MODEL_CHECK_CORNERS),$(F0_BUILD)/views/tilcara_$(corner).lib)
+	$(call model_check,$(F0_BUILD),$(C0_PERIOD))
 
 # GDS, merged by KLayout from the final DEF and the cells' layouts
 gds: $(FINAL)/tilcara.gds
@@ -423,6 +427,14 @@ scan-shift-e1: $(E1_FINAL)/tilcara.v $(E1_LOGS)/scan_stitch.log
 	@$(MAKE) --no-print-directory scan-shift-final XSIM_FINAL_NETLIST=$(E1_FINAL)/tilcara.v XSIM_BUILD=build/scripts-e1 \
 	XSIM_FLOW=$(E1_BUILD)
 
+# F0's with its own package and E1's stitch record, since F0 keeps the chains
+reset-xcheck-f0: $(F0_FINAL)/tilcara.v $(F0_SRC)/design_files.f
+	@$(MAKE) --no-print-directory reset-xcheck-final XSIM_FINAL_NETLIST=$(F0_FINAL)/tilcara.v XSIM_BUILD=build/scripts-f0 \
+	XSIM_PACKAGE=$(F0_SRC)/rtl/tilcara_pkg.sv
+scan-shift-f0: $(F0_FINAL)/tilcara.v $(F0_LOGS)/scan_stitch.log
+	@$(MAKE) --no-print-directory scan-shift-final XSIM_FINAL_NETLIST=$(F0_FINAL)/tilcara.v XSIM_BUILD=build/scripts-f0 \
+	XSIM_FLOW=$(F0_BUILD)
+
 # The testbench's runs that check STATUS bit 6 around holds and both
 # resets, on E1's routed netlist, whose new logic was wired by hand
 E1_NETLIST_RUNS := backpressure:+test=backpressure:+seed=10:+core_first core_reset:+test=core_reset:+seed=6 \
@@ -443,7 +455,9 @@ OWN_CHECKS := check-utilization check-vt-share check-clock-tree check-models \
 	check-clock-tree-e0 check-models-e0 reset-xcheck-e0 scan-shift-e0 \
 	e1-equivalence e1-equivalence-set-off check-floorplan-e1 check-vt-share-e1 check-utilization-e1 check-chains-e1 \
 	check-clock-tree-e1 check-models-e1 reset-xcheck-e1 scan-shift-e1 e1-netlist-bench \
-	check-clock-slew-a0 check-clock-slew-b0 check-clock-slew-c0 check-clock-slew-d0 check-clock-slew-e0 check-clock-slew-e1
+	check-clock-slew-a0 check-clock-slew-b0 check-clock-slew-c0 check-clock-slew-d0 check-clock-slew-e0 check-clock-slew-e1 \
+	f0-equivalence f0-equivalence-field-03 check-floorplan-f0 check-vt-share-f0 check-utilization-f0 check-chains-f0 \
+	check-clock-tree-f0 check-clock-slew-f0 check-clock-slew-f0-low check-models-f0 reset-xcheck-f0 scan-shift-f0
 
 # The whole sign-off: A0 to GDS with its views, B0 and C0 through their ECO
 # rounds with their views (C0 after its plan), D0 by its functional ECO on
@@ -458,7 +472,8 @@ SIGNOFF_OUT_C0 := build/signoff/tilcara_c0
 SIGNOFF_OUT_D0 := build/signoff/tilcara_d0
 SIGNOFF_OUT_E0 := build/signoff/tilcara_e0
 SIGNOFF_OUT_E1 := build/signoff/tilcara_e1
-signoff: full b0 views-b0 c0-plan c0 views-c0 d0-synth d0 views-d0 e0 views-e0 e1-synth e1 views-e1 reset-xcheck \
+SIGNOFF_OUT_F0 := build/signoff/tilcara_f0
+signoff: full b0 views-b0 c0-plan c0 views-c0 d0-synth d0 views-d0 e0 views-e0 e1-synth e1 views-e1 f0-synth f0 views-f0 reset-xcheck \
 	scan-shift reset-xcheck-final scan-shift-final
 	@status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -468,6 +483,7 @@ signoff: full b0 views-b0 c0-plan c0 views-c0 d0-synth d0 views-d0 e0 views-e0 e
 	signoff run signoff/tilcara_d0.toml --out $(SIGNOFF_OUT_D0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tilcara_e0.toml --out $(SIGNOFF_OUT_E0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tilcara_e1.toml --out $(SIGNOFF_OUT_E1) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/tilcara_f0.toml --out $(SIGNOFF_OUT_F0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # the unused-spare rule of the own checks on a small hand-made block, and
