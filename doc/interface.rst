@@ -339,8 +339,8 @@ The register port is a four-phase handshake synchronous to ``reg_clk``. The mast
    * - 0x00
      - ``ID``
      - read
-     - 0x51490103 on A0 to C0, 0x51490203 on D0 and E0, 0x51490303 on E1 (three engines)
-     - bits 15:8 give the revision (0x01, 0x02 on D0 and E0 and 0x03 on E1, which a metal change can set from E0 on), bits 3:0 the number of HKDF engines
+     - 0x51490103 on A0 to C0, 0x51490203 on D0 and E0, 0x51490303 on E1, 0x51490403 on F0 (three engines)
+     - bits 15:8 give the revision (0x01, 0x02 on D0 and E0 and 0x03 on E1 and 0x04 on F0, which a metal change can set from E0 on), bits 3:0 the number of HKDF engines
    * - 0x01
      - ``STATUS``
      - read, write 1 to clear bits 0, 4, 5 and 6
@@ -417,6 +417,8 @@ Other addresses read 0 and ignore writes. All registers are in the core domain a
 Revision D0 adds ``STATUS`` bits 4 and 5, which read 0 on A0, B0 and C0. A driver that serves several revisions reads ``ID`` bits 15:8 first and uses the two bits only when they read 0x02 or more, since E0 keeps them and its metal revisions may raise the field. Each bit is set by a write that the block ignores because an operation is busy, as the paragraphs on ``COMMAND`` and ``KEY_INSTALL`` say, and stays set until software writes 1 to it or a core reset clears it. Writing 0 leaves it, and so does a register port reset. For example, a driver that writes ``COMMAND`` and then reads ``STATUS`` as 0x00000010 knows that no new advance was started, and writes 0x00000010 to ``STATUS`` before its next attempt.
 
 Revision E1 adds ``STATUS`` bit 6, which reads 0 on A0 to E0, so a driver uses it only when ``ID`` bits 15:8 read 0x03 or more. The bit is set by every ``clk`` cycle in which ``verdict_valid`` is high and ``verdict_ready`` is low, that is, by every cycle in which the egress holds back an offered verdict, and it reads 1 from the next cycle on. It is sticky in the same way as bits 4 and 5. Writing 1 to it or a core reset clears it, while writing 0 and a register port reset leave it.
+
+Revision F0 has E1's registers and behaviour, and only ``ID`` bits 15:8 differ (0x04). A driver that uses bit 6 when the field reads 0x03 or more uses it on F0 as well.
 
 An access is performed in one ``clk`` cycle, some cycles after ``reg_req`` rises and before ``reg_ack`` rises. A read of ``STATUS`` sees the holds of the cycles before the one in which it is performed. A clear removes those holds and leaves the bit set by a hold in its own cycle or later, so no hold is lost. Seen from the port, a read reflects every hold before ``reg_req`` rose and none after ``reg_ack`` rose, and it can return either value for a hold in between. A clear likewise removes every hold before its ``reg_req`` rose and none after its ``reg_ack`` rose. For example, a driver that writes 0x00000040 to ``STATUS`` and later reads bit 6 as 1 knows that the egress held a verdict after the clear's ``reg_req`` rose.
 

@@ -267,3 +267,40 @@ proc f0_sinks {port} {
     }
     return $names
 }
+
+# E0's bins of routed M1 and M2, leaving out the named nets' own wires, so
+# that a tree buffer's pins are judged against other nets' wiring alone
+proc f0_wire_bins {skip} {
+    set bins [dict create]
+    set size [expr {2 * $::e0_dbu}]
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [dict exists $skip [$net getName]]} {
+            continue
+        }
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    continue
+                }
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            if {$layer ni {M1 M2}} {
+                continue
+            }
+            set level [string index $layer 1]
+            for {set column [expr {[$shape xMin] / $size}]} {$column <= [$shape xMax] / $size} {incr column} {
+                for {set row [expr {[$shape yMin] / $size}]} {$row <= [$shape yMax] / $size} {incr row} {
+                    dict lappend bins "$level $column $row" [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+            }
+        }
+    }
+    return $bins
+}
