@@ -493,7 +493,7 @@ spare-rules:
 	python3 tests/signoff/chain_balance.py
 
 # the CI run: every step, then the count of passed and failed steps
-CI_STEPS ?= units function+d0-function+e1-function ci-flow reset-xcheck scan-shift spare-rules
+CI_STEPS ?= units function+d0-function+e1-function+f0-function ci-flow reset-xcheck scan-shift spare-rules
 ci:
 	bash scripts/run_ci.sh $(CI_STEPS)
 
