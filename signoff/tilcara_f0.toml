@@ -21,23 +21,17 @@ vars = { clk_period = "1000" }
 name = "shift"
 sdc = ["constraints/tilcara_f0_shift.sdc"]
 
-# The workload runs the packet clock at F0's period, E1's, so that power
-# and IR drop compare with E1's.
-[power]
-workload = "test=workload +period_ns=1.0"
-
 # F0 is made from E1's routed database by a clock-tree ECO: new tree
 # buffers go into fill sites, and only the changed nets are routed, so the
 # base layers and the clock tree change by design while no E1 cell moves.
-# Sign-off counts only connected cells, so the revision field's tie cells
-# that F0 connects show as added and those it leaves open as removed.
+# The revision field reads 0x04 by metal, so the logic of the three ID read
+# bits that change is named under except.
 [frozen]
 start = "$e1/final/tilcara.def"
 keep = ["logic", "placement", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-except = ["u_regs.revision_8_high", "u_regs.revision_9_high", "u_regs.revision_8_low", "u_regs.revision_9_low",
-          "u_regs.revision_10_high", "u_regs.revision_10_low"]
-reason = "the revision field reads 0x04 by metal: bits 8 and 9 move from their TIEHI to their TIELO and bit 10 from its TIELO to its TIEHI, so three tie cells are connected and three left open, none moved"
+except = ["u_regs.read_hold[8]", "u_regs.read_hold[9]", "u_regs.read_hold[10]"]
+reason = "the revision field reads 0x04 by metal: bits 8 and 9 of the field move from their TIEHI to their TIELO and bit 10 from its TIELO to its TIEHI, so the ID read data of these three bits changes by design"
 
 # F0 runs the packet clock at 1 GHz, as E1 does.
 [[goal]]
