@@ -353,6 +353,51 @@ E1 adds ``STATUS`` bit 6 for verdicts held at the port and reads revision 0x03 i
      - A copy of the round netlist with the set term on the cluster's tie net is proved against E1's synthesis, and the target passes only if it ends not equivalent and names the bit's register.
      - ``make e1-equivalence-set-off`` (NOT-EQUIVALENT at ``u_regs.verdict_held$_DFFE_PP_:data``)
 
+Review of revision F0
+---------------------
+
+F0 keeps E1's function, reads revision 0x04 in ``ID`` and gets a clock tree that meets a 60 ps clock-path transition limit at SS, by a clock-tree ECO on E1's database (specification, section F0 revision). These findings concern the plan of that change, and the fix column says how the plan changed. The round is recorded in ``runs/f0_eco.rst`` and the function checks in ``runs/f0_function.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F0-1
+     - The limit written as ``set_max_transition -clock_path 0.060`` is 0.06 ps in the constraints' units (ps), so every clock pin would fail whatever the tree does.
+     - serious
+     - F0's constraints set ``set_max_transition -clock_path 60 [all_clocks]``, and the clock-slew check reads the value from them in their units.
+     - ``make check-clock-slew-f0`` (PASS, worst 56.5 ps at SS) and ``make check-clock-slew-f0-low`` (the same check with the limit 1 ps below the worst pin fails in both modes); sign-off's ``electrical`` check on F0
+   * - F0-2
+     - Resizing alone misses 60 ps at SS on the long spans, and more pins fail at SS than the 13 that fail at TT.
+     - serious
+     - Every pin over the limit at SS in either mode is read first and grouped by driving net (43 pins on 9 nets on E1), and each net gets a new buffer level sized for 55 ps at SS, the ``BUFx6f`` feed of ``clkbuf_1_0__f_clk`` among them. The clock ports' first cells were read too (48.7 ps at SS at most) and need no fix.
+     - F0's round record (pins over the limit at SS, TT and FF in both modes, before and after); ``make check-clock-slew-f0``
+   * - F0-3
+     - Each split moves its side of the tree apart from the rest, by up to 17 ps at SS.
+     - moderate
+     - Every load of a split net gets the new level, and the repair step sizes each group of new buffers from the tree builder's list so that the groups' mean arrival changes match, before any timing repair.
+     - F0's arrival comparison (``build/f0/round2/branches.txt``) and the project's clock-tree check; sign-off ``slack`` at SS and FF
+   * - F0-4
+     - A fallback that rebuilds the tree repairs at the A0 flow's 1.2 ns and keeps placement in ``[frozen]``, which the removal of E1's tree buffers breaks.
+     - moderate
+     - The fallback would repair at 1.0 ns as C0's round does and name the old tree's cells and the moved cells under ``except``. The clock-tree ECO met the limit, so the fallback was not taken.
+     - F0's round record
+   * - F0-5
+     - A cloned clock gate for a verdict entry's root puts 80 to 100 um more wire on the gate's enable, which is the block's worst setup path at SS.
+     - moderate
+     - No gate is cloned. The gated roots get their new level below the existing gate, and the enable nets are not touched.
+     - sign-off ``slack`` at SS on the ``verdict_ready`` paths
+   * - F0-6
+     - A resize from ``BUFx12f`` to ``BUFx16f`` needs four more sites, and legalization would move neighbours, which the ``placement`` keep fails.
+     - minor
+     - A driver is resized only into free sites to its right. None of the nine drivers had them, so each net got new buffers in fill sites, and no E1 cell moved.
+     - the tree step's placement check (0 cells moved); sign-off ``frozen`` with ``placement`` kept
+
 Reset requirements and their tests
 ----------------------------------
 
