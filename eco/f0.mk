@@ -188,12 +188,18 @@ $(F0_EQ)/round1.pass: $(F0_EQ)/in/synth.v $(F0_EQ)/in/placed.v $(EQ_TEMPLATES)
 	@touch $@
 
 # The same proof on a copy of the round's netlist with the revision field's
-# ties left as E1 had them (0x03) must end not equivalent, naming an ID read
-# bit. The target passes only on that failure.
+# ties left as E1 had them (0x03) must not pass. The paired job finds the
+# difference at the ID read bits but ends with no answer (unmatched
+# registers), so the copy is also run under the job with free registers in
+# strict mode, which must call it not equivalent at an ID read bit, while the
+# round's netlist under that job must be equivalent. The target passes only
+# on all three.
 F0_EQ_FIELD := $(F0_BUILD)/equivalence-field-03
+F0_EQ_FREE := $(F0_BUILD)/equivalence-free
+F0_ID_BITS := (read_hold|reg_read_data)\[(8|9|10)\]
 f0-equivalence-field-03: SLOW_LIBRARIES += $(B0_VT_LIBRARIES)
-f0-equivalence-field-03: $(F0_EQ)/in/synth.v $(F0_EQ)/in/placed.v $(EQ_TEMPLATES)
-	@rm -rf $(F0_EQ_FIELD) && mkdir -p $(F0_EQ_FIELD)/in
+f0-equivalence-field-03: $(F0_EQ)/in/synth.v $(F0_EQ)/in/placed.v $(EQ_TEMPLATES) tools/eqcheck/placed_free.yaml.in
+	@rm -rf $(F0_EQ_FIELD) $(F0_EQ_FREE) && mkdir -p $(F0_EQ_FIELD)/in $(F0_EQ_FREE)/in $(F0_EQ_FIELD)/free/in
 	cp $(F0_EQ)/in/synth.v $(F0_EQ_FIELD)/in/synth.v
 	@sed -E -e 's/^( *TIEHIx1_ASAP7_75t_L .u_regs\.revision_(8|9)_high  )\(\);/\1(.H(\\u_regs.revision_net_\2_tie ));/' \
 	    -e 's/^( *TIELOx1_ASAP7_75t_L .u_regs\.revision_(8|9)_low  )\(\.L\([^)]*\)\);/\1();/' \
@@ -204,9 +210,16 @@ f0-equivalence-field-03: $(F0_EQ)/in/synth.v $(F0_EQ)/in/placed.v $(EQ_TEMPLATES
 	{ echo "f0: the copy does not put the six tie connections back to 0x03"; exit 1; }
 	@$(call EQ_JOB,placed,$(F0_EQ_FIELD)/placed.yaml,free)
 	@if ($(call EQ_RUN,$(F0_EQ_FIELD),placed)); then echo "f0: the proof passed with the field at 0x03"; exit 1; fi; \
-	grep -h 'Verdict' $(F0_EQ_FIELD)/placed.out | head -1; \
-	grep -E 'read_hold\[(8|9|10)\]' $(F0_EQ_FIELD)/placed.out | head -3; \
-	grep -qE 'read_hold\[(8|9|10)\]' $(F0_EQ_FIELD)/placed.out || \
+	grep -E "$(F0_ID_BITS)" $(F0_EQ_FIELD)/placed.out | tail -1 | cut -c1-240
+	@cp $(F0_EQ_FIELD)/in/*.v $(F0_EQ_FIELD)/free/in/
+	@cp $(F0_EQ)/in/*.v $(F0_EQ_FREE)/in/
+	@$(call EQ_JOB,placed_free,$(F0_EQ_FREE)/placed.yaml,free)
+	@$(call EQ_JOB,placed_free,$(F0_EQ_FIELD)/free/placed.yaml,free)
+	@($(call EQ_RUN,$(F0_EQ_FREE),placed)) || { echo "f0: the round's netlist is not proved under the free job"; exit 1; }
+	@if ($(call EQ_RUN,$(F0_EQ_FIELD)/free,placed)); then echo "f0: the free job passed with the field at 0x03"; exit 1; fi; \
+	grep -q 'Verdict: NOT-EQUIVALENT' $(F0_EQ_FIELD)/free/placed.out || { echo "f0: the free job gave no verdict of not equivalent"; exit 1; }; \
+	grep -h 'Found difference' $(F0_EQ_FIELD)/free/placed.out | head -1 | cut -c1-200; \
+	grep -qE "Found difference.*$(F0_ID_BITS)" $(F0_EQ_FIELD)/free/placed.out || \
 	{ echo "f0: the failing proof does not name an ID read bit"; exit 1; }
 
 # the mask layers whose shapes differ between E1's and F0's GDS
