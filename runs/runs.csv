@@ -44,3 +44,11 @@ release-1.4,2026-12-27,94f2607,sign-off,1.00,0.0105,0.000,0.0092,334 tracks on 3
 e1round1,2026-12-27,614a83e,eco,1.00,0.0051,0,0.0097,,0,28798.1,"E1 on the database of e0round1, metal only: 9 spares connected (spare_01 and spare_57 with its flop), bit 8 of the field moved to its TIEHI, no cell added or moved; 22 nets routed with every other net held, 0 router markers; verdict_ready path +13.3 to +8.2 ps at SS, block WNS unchanged (+5.1 ps SS, hold +9.7 ps FF); clock arrivals within 0.86 ps; proved equal to E1's synthesis"
 signoff8-e1,2026-12-27,6625eaf,sign-off,1.00,0.0096,0.000,0.0092,334 tracks on 330 edges,0,28798.1,"E1 with --record: SIGNOFF PASS, 29 checks pass; frozen against E0 keeping base layers and clock tree passes with 1 cell added and 1 removed (bit 8's tie cells), 0 moved, 22 nets routed again, spare_57_flop excepted; worst setup now the verdict_ready path; IR 1.22% (VSS); power 144.23 mW"
 release-1.5,2026-12-27,c8a8bc8,sign-off,1.00,0.0096,0.000,0.0092,334 tracks on 330 edges,0,28798.1,"clean checkout, plain make signoff, exit 2 after 330 min on the six listed misses check-clock-slew-a0 to -e1 (46 of 52 own checks pass): A0 PASS (29), B0 OPEN on its two tool rows (28 pass), C0 PASS (30), D0 PASS (30), E0 PASS (30), E1 PASS (30, record against signoff8-e1); DEFs equal to route21, c0round1, d0round1, e0round1 and e1round1; E1 figures as signoff8-e1"
+f0trial1,2026-12-27,f67405f,eco,1.00,-0.0128,-0.121,-0.0046,,0,,"F0 tree step with F0_FRACTION=0.5 (rerun at f67405f with that setting gives the same figures), round 1 only: 26 BUFx12f in fill sites, 38 nets routed held, 0 router markers; worst clock pin 58.7 ps at SS; each fix's own arrival change +11 to +21 ps at SS"
+f0trial2,2026-12-27,f67405f,eco,1.00,0.0018,,-0.0159,,0,,"as f0trial1 with F0_FRACTION=0.15: own arrival change 0 to +32 ps, two new nets detoured, worst clock pin 99.8 ps at SS; 51 hold ends under 0 at FF, all scan hops"
+f0trial3,2026-12-27,f67405f,eco,1.00,0.0026,,0.0015,,0,,"as f0trial2 with F0_NEW_NET_RULE=0: own arrival change 0 to +21 ps, worst clock pin 66.4 ps at SS (8 pins over)"
+f0trial4,2026-12-27,f67405f,eco,1.00,0.0050,0,0.0027,,0,,"fraction 0.3, round 1 as f0round1, then a repair of 8 SLVT swaps and no balance: worst clock pin 56.6 ps at SS, but the clock-tree check fails on port register skew (header 32.4 ps, meter input 31.2 ps at SS)"
+f0round1,2026-12-27,aa608eb,eco,1.00,-0.0023,-0.0029,0.0027,,0,,"F0 on the database of e1round1: 9 nets over 60 ps at SS (43 pins) get 26 BUFx12f, 30% of the way to each group of loads, in fill sites, no E1 cell moved; revision field to 0x04 by three tie connections; 38 nets routed with every other net held, 0 router markers; worst clock pin 56.6 ps at SS"
+f0round2,2026-12-27,aa608eb,eco,1.00,0.0051,0,0.0030,,0,28803.2,"repair on f0round1: 15 new buffers resized to balance their groups (arms +32.7 to +38.0 ps at SS), 21 cells swapped to SLVT, no hold buffer; 23 nets routed again held; worst clock pin 56.5 ps at SS, 0 over 60 at SS, TT and FF in both modes; clk spread 23.1 to 37.8 ps at SS; final DEF md5 180a11b2"
+signoff9-f0-trial,2026-12-27,6706382,sign-off,1.00,0.0082,0.000,0.0027,,0,,"f0trial4's layout: SIGNOFF FAIL, 26 checks pass; frozen failed on its except list (tie cells instead of the three ID read bits) and power and ir on the workload setting, both configuration faults"
+signoff9-f0,2026-12-27,aa608eb,sign-off,1.00,0.0100,0.000,0.0028,,0,28803.2,"F0 with --record: SIGNOFF PASS, 29 checks pass; frozen against E1 keeping logic (ID bits 8 to 10 excepted), placement, pins, pin order, outline, M8 and M9 passes with 29 cells added, 3 removed (tie cells), 21 resized (SLVT swaps), 0 moved, 38 nets routed again; clock latency 354.2 ps, skew 35.3 ps, port skew 11.8 ps; power 144.30 mW; IR 1.22% (VSS)"

@@ -96,3 +96,19 @@ tilcara_e1,setup_slack_ns,0.009599
 tilcara_e1,synth_cells,51029
 tilcara_e1,timed_endpoints,50611
 tilcara_e1,wire_length_um,851963
+tilcara_f0,bench_cycles_per_initial,220.66
+tilcara_f0,bench_engines,3
+tilcara_f0,cell_area_um2,9938.53
+tilcara_f0,core_area_um2,54608.5
+tilcara_f0,die_area_um2,55683.9
+tilcara_f0,engine_cycles_per_initial,661.98
+tilcara_f0,excepted_endpoints,4238
+tilcara_f0,exceptions,8
+tilcara_f0,hold_slack_ns,0.00277
+tilcara_f0,max_delays_ns,11
+tilcara_f0,period_ns,1
+tilcara_f0,power_mw,144.302
+tilcara_f0,setup_slack_ns,0.010003
+tilcara_f0,synth_cells,51148
+tilcara_f0,timed_endpoints,50612
+tilcara_f0,wire_length_um,852272
