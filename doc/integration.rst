@@ -6,7 +6,7 @@ Tilcara-QIV is one flat hardened block. The chip carries twelve copies between t
 Revisions
 ---------
 
-Six revisions are handed off. B0 and C0 are made from A0's routed database by timing ECO rounds alone, with the same RTL and outline, and are timed at shorter core periods. D0 is C0 with two more ``STATUS`` bits (interface document, section Register port), made from C0's routed database by a functional ECO, with C0's outline, pins, macros, power grid and clock, and the same 1.0 ns period. E0 is D0 with spare cells and a revision field that a metal change can set (specification, section E0 revision), made from D0's routed database with D0's function, outline, pins, macros, grid and clock tree. E1 is E0 with ``STATUS`` bit 6 for held verdicts and revision 0x03 (specification, section E1 revision), made from E0's routed database by a change of metal and vias alone, which uses nine of E0's spares. The register port and scan shift run at 10 ns in all six.
+Seven revisions are handed off. B0 and C0 are made from A0's routed database by timing ECO rounds alone, with the same RTL and outline, and are timed at shorter core periods. D0 is C0 with two more ``STATUS`` bits (interface document, section Register port), made from C0's routed database by a functional ECO, with C0's outline, pins, macros, power grid and clock, and the same 1.0 ns period. E0 is D0 with spare cells and a revision field that a metal change can set (specification, section E0 revision), made from D0's routed database with D0's function, outline, pins, macros, grid and clock tree. E1 is E0 with ``STATUS`` bit 6 for held verdicts and revision 0x03 (specification, section E1 revision), made from E0's routed database by a change of metal and vias alone, which uses nine of E0's spares. F0 is E1 with revision 0x04 and a clock tree that meets a 60 ps clock-path transition limit at SS (specification, section F0 revision), made from E1's routed database by a clock-tree ECO that adds 26 tree buffers in fill sites. The register port and scan shift run at 10 ns in all seven.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +46,11 @@ Six revisions are handed off. B0 and C0 are made from A0's routed database by ti
      - 1.0 ns
      - a metal-only ECO on E0's routed database (9 spares used, bit 8 of the field moved, no cell added or moved, ``runs/e1_eco.rst``)
      - ``build/e1/views/``, ``make views-e1``
+   * - F0
+     - 1 GHz
+     - 1.0 ns
+     - a clock-tree ECO on E1's routed database (26 tree buffers added, 21 cells swapped to SLVT, the field moved to 0x04, ``runs/f0_eco.rst``)
+     - ``build/f0/views/``, ``make views-f0``
 
 Hand-off views
 --------------
@@ -114,15 +119,15 @@ Clocks and port budgets
      - scan shift
      - insertion delay at SS, TT and FF
    * - ``clk``
-     - 1.25 ns (A0), 1.2 ns (B0), 1.0 ns (C0 to E1)
+     - 1.25 ns (A0), 1.2 ns (B0), 1.0 ns (C0 to F0)
      - 10 ns
-     - 324 ps, 238 ps and 189 ps, the mean arrival at the registers (sign-off run ``signoff3``; the trees of B0 to E1 are A0's; C0's swaps touched no clock cell, D0 adds two sinks to one leaf, E0's spare flops are no sinks, and E1 adds one sink to one leaf)
+     - 324 ps, 238 ps and 189 ps, the mean arrival at the registers (sign-off run ``signoff3``; the trees of B0 to E1 are A0's; C0's swaps touched no clock cell, D0 adds two sinks to one leaf, E0's spare flops are no sinks, and E1 adds one sink to one leaf); on F0 359 ps, 264 ps and 211 ps, about one and a half buffer stages more (``runs/f0_eco.rst``)
    * - ``reg_clk``
      - 10 ns
      - 10 ns
      - 93 ps, 66 ps and 50 ps (``signoff3``)
 
-The two clocks are asynchronous to each other. Every crossing is synchronized inside the block. The block's SDC adds 30 ps of setup and 8 ps of hold uncertainty and 5% of on-chip variation, and puts a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load on every port.
+The two clocks are asynchronous to each other. Every crossing is synchronized inside the block. The block's SDC adds 30 ps of setup and 8 ps of hold uncertainty and 5% of on-chip variation, and puts a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load on every port. F0's SDC also bounds every clock-path transition at 60 ps at every corner. That limit covers the block's own tree from its clock ports' first cells on, and it assumes the transition that a ``BUFx2_ASAP7_75t_L`` gives at each clock port, which left those cells at 48.7 ps at SS on F0 (``clkbuf_0_reg_clk/A``; ``clkbuf_0_clk/A`` 43.9 ps). The chip must drive ``clk`` and ``reg_clk`` at least that fast at the block's pins, and a slower edge there must be timed with the block's views before it is accepted.
 
 A port budget is the share of the mode's period that the block leaves to the chip. An input's driver and wire may take that much, and so may an output's wire with the receiving register's setup. Shares count from the mean clock arrival at the block's registers, so the chip must clock its neighbouring registers at that arrival. The minimum delay is 0 everywhere.
 

@@ -3,7 +3,7 @@ Tilcara-QIV specification
 
 Tilcara-QIV is the QUIC Initial-packet retry validator of the DDoS scrubbing ASIC. For each long-header Initial it proves that the header is a well-formed, correctly protected Initial, checks our Retry token when the packet carries one, and limits the Retries and repeated tokens that each address prefix receives. It answers with a 64-bit verdict: forward, drop or Retry. A 576-bit bus from the flow meter to the egress scheduler passes through the block in exactly two cycles.
 
-The block is closed in ASAP7 at 800 MHz (revision A0) and taken to 833 MHz (B0) and 1 GHz (C0) by timing ECO on the routed A0 database. Revision D0 adds two status bits to C0 by a functional ECO on C0's routed database, E0 adds to D0 spare cells and a revision field that metal can set, with no change of function, and E1 adds a status bit for held verdicts to E0 in metal alone. The ports and registers are specified in the interface document, and the units and their signals in the units document. The integration notes list what the neighbours must do.
+The block is closed in ASAP7 at 800 MHz (revision A0) and taken to 833 MHz (B0) and 1 GHz (C0) by timing ECO on the routed A0 database. Revision D0 adds two status bits to C0 by a functional ECO on C0's routed database, E0 adds to D0 spare cells and a revision field that metal can set, with no change of function, E1 adds a status bit for held verdicts to E0 in metal alone, and F0 gives E1 a clock tree that meets a 60 ps clock-path transition limit at SS. The ports and registers are specified in the interface document, and the units and their signals in the units document. The integration notes list what the neighbours must do.
 
 Operation
 ---------
@@ -408,3 +408,14 @@ The flop takes its clock from ``clknet_leaf_118_clk``, the ungated ``clk`` leaf 
 Before a spare is connected, its ``dont_touch`` is cleared and its inputs leave the cluster's tie net (design review, finding E0-3). Only the 22 nets whose connections changed are routed, with every other net held as special wiring, as for E0, and the round times the whole block again on extracted wires. The round's netlist is proved equivalent to E1's synthesis with the spare flop renamed to its RTL register in the proof's copy (finding E1-3), and a copy with the ``set`` input left on the cluster's tie net must fail that proof, naming the bit's register (finding E1-5). The figures are in ``runs/e1_eco.rst``.
 
 E1 is signed off at 1.0 ns like E0, with ``[frozen]`` against E0's final DEF keeping base layers (the same cells in the same places, fill included), clock tree, pins, pin order, outline and the M8 and M9 wires, the spare flop excepted as a new sink of its leaf. Sign-off counts only connected cells, so the move of bit 8 shows as one cell added (its ``TIEHI``) and one removed (its ``TIELO``), and the unchanged base layers show that the change is metal-only (finding E1-4). Setup at SS, hold at FF, power and IR drop must be E0's within noise.
+
+F0 revision
+-----------
+
+Revision F0 is E1 with a clock tree that meets a clock-path transition limit of 60 ps at every corner and in both modes, and with ``ID`` bits 15:8 at 0x04, so ``ID`` reads 0x51490403. Its function is E1's. The RTL and model patches (``eco/f0/rtl.patch``, ``model.patch``) change only the revision field, for the proof's reference, and the testbench patch (``eco/f0/tb.patch``) times the ``keys`` run's paired installs from what the bench observes, so that the run reaches a busy and an idle key store at 1.0 ns as well as at 1.25 ns. ``make f0-src`` applies them after D0's and E1's, and F0's design file runs every bench run at 1.0 ns, since F0 is a 1 GHz part.
+
+F0's constraints (``constraints/tilcara_f0_func.sdc`` and ``tilcara_f0_shift.sdc``) are the released ones with ``set_max_transition -clock_path 60 [all_clocks]`` added, in ps like the rest of the SDC. The 60 ps is the slew that the tree was built to, and the bar that sign-off sets on register clock pins at TT for this kit. A limit in the SDC holds at every corner, and SS binds, where a tree edge reads 1.14 to 1.19 times its TT value. We do not take a looser limit, because a tree stage turns supply noise into delay in proportion to its input edge, and a slow stage is more sensitive to local variation than the 5% on-chip variation of the constraints allows for. At E1's worst pin, 78.0 ps at SS, a stage takes about 30% more of both than at 60 ps. A tighter limit would call for larger or more tree buffers than the builder's list and the fill sites give.
+
+The layout is E1's final database (run ``e1round1``) changed by a clock-tree ECO (``eco/f0/``). Every clock pin over 60 ps at SS is read and grouped by its driving net, nine nets on E1. Each net keeps its driver, and every load gets one more level, a ``BUFx12f`` in a fill site for each group of nearby loads, a third of the way from the driver towards the group. No clock gate is cloned, and the gated roots get the new level below their gate. A repair step then sizes each group's buffers from the tree builder's list, so that the groups' arrivals at their registers match, and swaps a few data cells to SLVT for the 5 ps setup aim. Only the changed nets are routed, with every other net held, and no E1 cell moves. The revision field moves by three tie connections (bits 8 and 9 to their ``TIELO``, bit 10 to its ``TIEHI``). The design review keeps findings F0-1 to F0-6, and the figures are in ``runs/f0_eco.rst``.
+
+F0 is signed off at 1.0 ns with F0's constraints and ``[frozen]`` against E1's final DEF keeping logic (the three ``ID`` read bits excepted), placement, pins, pin order, outline and the M8 and M9 wires. The base layers and the clock tree change by design. The project's clock-slew check reads the limit from F0's constraints and judges every clock pin at SS, TT and FF in both modes.
