@@ -194,6 +194,54 @@ Clock pins after the change
      - 0 (E1: 7)
      - 52.3 ps, ``clkbuf_4_12_0_clk/A`` (E1: 63.3)
 
+The worst load of each changed net at SS, read by the same check with every pin listed (a copy of F0's functional constraints with the limit at 1 ps, run by hand once on each layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - E1
+     - F0, the net itself
+     - F0, worst of its new buffers' nets
+   * - ``clknet_0_clk``
+     - 66.8 ps
+     - 32.9 ps
+     - 25.6 ps (``f0_clknet_00``)
+   * - ``clknet_1_0__f_clk``
+     - 71.5 ps
+     - 31.8 ps
+     - 41.5 ps (``_01``)
+   * - ``clknet_2_1__f_clk``
+     - 66.2 ps
+     - 32.8 ps
+     - 32.8 ps (``_07``)
+   * - ``clknet_2_2_0_clk``
+     - 75.6 ps
+     - 26.2 ps
+     - 55.3 ps (``_11``)
+   * - ``clknet_4_3__f_clk``
+     - 69.0 ps
+     - 26.3 ps
+     - 31.6 ps (``_12``)
+   * - ``clknet_0_u_unmask__0448_``
+     - 63.0 ps
+     - 29.9 ps
+     - 37.0 ps (``_17``)
+   * - ``clknet_0_u_verdict__0776_``
+     - 72.7 ps
+     - 23.0 ps
+     - 44.5 ps (``_20``)
+   * - ``clknet_0_u_verdict__0777_``
+     - 70.2 ps
+     - 38.9 ps
+     - 41.4 ps (``_22``)
+   * - ``clknet_0_u_verdict__0778_``
+     - 78.0 ps
+     - 22.4 ps
+     - 46.1 ps (``_25``)
+
+``f0_clknet_11``, the east group of ``clknet_2_2_0_clk`` (its two loads 35 and 68 um from its buffer), is the one new net over the 55 ps aim, by 0.3 ps.
+
 The worst pin at SS is on an unchanged net, ``clknet_0_u_verdict__0779_``, which read 56.5 ps on E1 too. ``make check-clock-slew-f0-low`` copies F0's constraints with the limit set 1 ps below the worst pin (55.5 ps) and runs the check again, which fails in both modes as it must, on the two loads of ``clknet_0_u_verdict__0779_`` at SS.
 
 Arrivals and skew
