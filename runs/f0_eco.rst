@@ -33,7 +33,7 @@ Before: E1's tree against the limit
 
 SS binds, as expected. The check read 11,962 clock pins: 2 port first cells, 11,280 register, 17 clock gate and 21 macro clock pins and 642 tree buffer inputs. The ports' first cells, driven by the SDC's ``BUFx2``, read 48.7 ps at SS at most (``clkbuf_0_reg_clk/A``), so no port needed a fix.
 
-The tree step (``eco/f0/tree.tcl``) times E1 the same way in its own session and groups the pins over the limit at SS, in either mode, by driving net (finding F0-2). It finds 43 pins, one more than the check, ``clkbuf_2_2_0_clk/A``, at 60.0 ps on a net that is fixed anyway. The nine nets, root first (``build/f0/tree/over_before.txt``):
+The tree step (``eco/f0/tree.tcl``) times E1 the same way in its own session and groups the pins over the limit at SS, in either mode, by driving net (finding F0-2). It finds 43 pins, one more than the check: ``clkbuf_2_2_0_clk/A`` reads 60.1 ps in its session and 60.0 ps in the check's, on a net that is fixed anyway. The nine nets, root first (``build/f0/tree/over_before.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +119,7 @@ The fraction was chosen from four trials, each through routing and the finish, a
 
 At 0.15 the far groups kept most of their span behind the new buffer and missed the limit. 0.3 was taken, and ``f0trial4``'s round 1 is ``f0round1``. Without the non-default rule the detoured nets came out shorter, but the far groups still missed, so the rule that the tree builder set is kept.
 
-The 26 new buffers went into fill sites, legalized with every other cell locked. A cell that lands over routed M1, or under M2 that would leave its pins no access, goes back and has its sites blocked for the next pass, as in E0 (9 cells in the first pass, 28 passes in all). Most landed within 2 um of their targets, three 9.5 to 15.8 um away. No E1 cell moved, and E0's 673 unused spares stayed where they were. The revision field moved by three connections: bits 8 and 9 from their ``TIEHI`` to their ``TIELO`` and bit 10 from its ``TIELO`` to its ``TIEHI``. The table of changes, as the step writes it (``build/f0/tree/changes.txt``, places in ``places.txt``), is given below with the repair's sizes.
+The 26 new buffers went into fill sites, legalized with every other cell locked. A cell that lands over routed M1, or under M2 that would leave its pins no access, goes back and has its sites blocked for the next pass, as in E0 (9 cells in the first pass, 28 passes in all). 22 landed within 2 um of their targets, one 3.1 um and three 9.5 to 15.8 um away. No E1 cell moved, and E0's 673 unused spares stayed where they were. The revision field moved by three connections: bits 8 and 9 from their ``TIEHI`` to their ``TIELO`` and bit 10 from its ``TIELO`` to its ``TIEHI``. The table of changes, as the step writes it (``build/f0/tree/changes.txt``, places in ``places.txt``), is given below with the repair's sizes.
 
 Held route and finish, round 1 (run ``f0round1``)
 -------------------------------------------------
@@ -131,7 +131,7 @@ Repair step and round 2 (run ``f0round2``)
 
 The repair step (``eco/f0/repair.tcl``) works on round 1's routed database in three parts, each counted:
 
-* Balance. Each group of new buffers on one net, deepest first and the four arms of the main tree last, takes the tree builder's sizes (``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12f``) that bring the registers behind each buffer closest to the group's latest mean arrival change against E1 at SS, with the buffer's loads kept under 55 ps and its pins clear of other nets' M1 and M2. 15 of the 26 buffers were made smaller. The arms now move by +32.7 to +38.0 ps at SS.
+* Balance. Each group of new buffers on one net, deepest first and the four arms of the main tree last, takes the tree builder's sizes (``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12f``) that bring the registers behind each buffer closest to the group's latest mean arrival change against E1 at SS, with the buffer's loads kept under 55 ps and its pins clear of other nets' M1 and M2. 15 of the 26 buffers were made smaller. The step's own estimate put the arms at +32.7 to +38.0 ps at SS, and after the second route they move by +33.6 to +36.3 ps (round 1: +16.9 to +37.0).
 * SLVT swaps on the paths under the 5 ps setup aim at SS, as C0's rounds do: 21 cells in 10 passes (-9.2 ps after the balance, +5.0 ps after the swaps).
 * Hold buffers at the 2 ps margin: none was needed.
 
@@ -265,7 +265,7 @@ Every register's clock arrival, midway between its early and late figure, was co
      - header 16.4 / +1.7, verdict 15.2 / -3.5, meter input 8.2 / -0.9, meter output 4.9 / -1.3 ps
      - header 14.3 / -0.3, verdict 24.2 / -2.1, meter input 10.3 / +1.4, meter output 3.2 / +0.9 ps
 
-The registers' spread grew by 14.7 ps at SS, 13.1 ps at TT and 10.4 ps at FF, more than the few ps that the plan aimed at, because balancing by size only slows the earlier groups of each net, and a gated root's level moves its 32 to 424 registers against their neighbours (+10 to +24 ps of its own at SS, ``build/f0/round2/splits.txt``). The timing at 1.0 ns below shows the difference harmless: setup at SS and hold at FF pass with the aim and the margin, and the port groups stay within the clock-tree check's 30 ps bar (the verdict group grows from 15.2 to 24.2 ps). Mean arrival change behind each new buffer at SS, from ``build/f0/round2/branches.txt``: the arms +32.7 to +38.0 ps, and the lower groups within 5 ps of their group's latest member but for ``f0_clkbuf_10`` (+45.2 ps against +41.3, no size nearer).
+The registers' spread grew by 14.7 ps at SS, 13.1 ps at TT and 10.4 ps at FF, more than the few ps that the plan aimed at, because balancing by size only slows the earlier groups of each net, and a gated root's level moves its 32 to 424 registers against their neighbours (+10 to +24 ps of its own at SS, ``build/f0/round2/splits.txt``). The timing at 1.0 ns below shows the difference harmless: setup at SS and hold at FF pass with the aim and the margin, and the port groups stay within the clock-tree check's 30 ps bar (the verdict group grows from 15.2 to 24.2 ps). Mean arrival change at SS behind the buffers of each group, from ``build/f0/round2/branches.txt``: the four arms +33.6 to +36.3 ps, and the buffers of every other group within 6.3 ps of one another but ``clknet_2_2_0_clk``'s, whose ``f0_clkbuf_10`` (5 registers, +45.3 ps against +33.0 to +36.9) found no size nearer. The gated roots' registers move by +39 to +52 ps, against about +34 ps for the arms.
 
 Timing
 ------
