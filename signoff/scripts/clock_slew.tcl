@@ -161,9 +161,9 @@ proc pin_slew {pin scene} {
 set groups [list ports $port_pins registers $flop_pins gates $gate_pins macros $macro_pins buffers $buffer_pins \
     others $other_pins]
 set pins [concat $port_pins $flop_pins $gate_pins $macro_pins $buffer_pins $other_pins]
-puts [format "pins       %d read: %d port first-cell, %d register, %d clock gate and %d macro clock pins, %d tree buffer inputs, %d other" \
-    [llength $pins] [llength $port_pins] [llength $flop_pins] [llength $gate_pins] [llength $macro_pins] \
-    [llength $buffer_pins] [llength $other_pins]]
+puts [format "pins       %d read: %d register, %d clock gate and %d macro clock pins, %d tree buffer inputs, %d port first cells, %d other" \
+    [llength $pins] [llength $flop_pins] [llength $gate_pins] [llength $macro_pins] [llength $buffer_pins] \
+    [llength $port_pins] [llength $other_pins]]
 if {![llength $port_pins] || ![llength $flop_pins] || ![llength $buffer_pins]} {
     stop "no port first cell, register clock pin or tree buffer found"
 }
