@@ -389,6 +389,11 @@ Sign-off's electrical check read F0's constraints at SS, TT and FF in both modes
 
 A trial sign-off of ``f0trial4``'s layout at commit 6706382 (run ``signoff9-f0-trial``) passed 26 checks and failed ``frozen``, whose first ``except`` named the tie cells, which the logic check does not count, and ``power`` and ``ir``, which did not take E1's workload setting (``test=workload +period_ns=1.0``) once every bench run applied 1.0 ns. Without the setting, sign-off takes the bench's own workload run. Both were faults of F0's configuration, mended in commit aa608eb.
 
+From a clean checkout
+---------------------
+
+In a fresh clone at commit 52598f1 with an empty build folder, ``make full b0 c0-plan c0 d0-synth d0 e0 e1-synth e1 f0-synth f0`` built A0 to F0 in 13 minutes. The final DEFs came out byte for byte those of runs ``route21`` (A0 and B0, md5 ``e1218f8b``), ``c0round1`` (``f56a85b9``), ``d0round1`` (``6f8bb8c4``), ``e0round1`` (``4fb1e8c8``), ``e1round1`` (``d118c463``) and ``f0round2`` (``180a11b2``, the layout of ``signoff9-f0``). The own checks and sign-off runs were not repeated in that clone, and the whole ``make signoff`` of release 1.6 has not been run.
+
 What went unchecked
 -------------------
 
