@@ -8,7 +8,7 @@ The limit and the check
 
 F0's functional and shift constraints (``constraints/tilcara_f0_func.sdc`` and ``tilcara_f0_shift.sdc``) are the released ones with one line more, ``set_max_transition -clock_path 60 [all_clocks]``, in ps like the rest of the SDC (finding F0-1). The released constraints are unchanged.
 
-The project's clock-slew check (``signoff/scripts/clock_slew.tcl``) now reads the limit from the constraints it is given, and an SDC line that sets a transition limit in another form stops the check. With a limit it judges every clock pin at SS, TT and FF in the given mode: the clock ports' first cells, the inputs of tree buffers and inverters, clock gate and register clock pins and macro clock pins, for ``clk`` and ``reg_clk``. ``make check-clock-slew-f0`` runs it once for each mode. Without a limit, as on A0 to E1, it keeps its bar of 60 ps at TT in the functional mode, and gives the same figures as before (E1: 13 pins over, worst 67.1 ps).
+The project's clock-slew check (``signoff/scripts/clock_slew.tcl``) now reads the limit from the constraints it is given, and an SDC line that sets a transition limit in another form stops the check. With a limit it judges every clock pin at SS, TT and FF in the given mode: the clock ports' first cells, the inputs of tree buffers and inverters, clock gate and register clock pins and macro clock pins, for ``clk`` and ``reg_clk``. ``make check-clock-slew-f0`` runs it once for each mode. Without a limit, as on A0 to E1, it keeps its bar of 60 ps at TT in the functional mode, and gives the same figures as before (E1: 13 pins over, worst 67.1 ps). The check's own test (``python3 tests/signoff/spare_checks.py build/e0/final/tilcara.def``) passes 16 of 16 after the change. Its first run failed one case, because the check's line of pin counts had been reordered, and the line was put back in its old order.
 
 Before: E1's tree against the limit
 -----------------------------------
