@@ -184,7 +184,7 @@ Ingress classifier
 
 * Send every long-header Initial of a datagram as two 64-byte beats, and hold the sideband valid and unchanged on every beat of a packet, including while a beat waits through a core reset of the block. The block samples the sideband with the first beat, so a second beat that arrives alone after a reset gets a ``FRAMING`` verdict with the handle that it carries.
 * Steer every Initial of one source prefix to the same block, using the block's own prefix rule (an IPv4 /24 or an IPv6 /48). Each block keeps its own buckets and replay filter. If one prefix were spread over the twelve blocks, for example by round robin, a token could be forwarded as new once in each block, and the prefix would get twelve times its configured credits.
-* Handles must be unique among the packets in flight in one block (at most 64 plus those waiting at the port). A core reset of a block loses its packets in flight without verdicts, so the ingress and the egress must drop every handle outstanding at that block when it is reset, and not reuse one for a new packet before that.
+* Handles must be unique among the packets in flight in one block (at most 68: 64 in the context slots and four decided verdicts waiting at the port). A core reset of a block loses its packets in flight without verdicts, so the ingress and the egress must drop every handle outstanding at that block when it is reset, and not reuse one for a new packet before that.
 * Police the Initial rate of each prefix ahead of the block. Steering by prefix puts a flood from one prefix on one block, and the block spends a full HKDF job (663 engine cycles) on each tokenless packet before it can give it ``RATE``, so one prefix's flood can take a whole block's throughput from the other prefixes steered to it.
 
 Egress scheduler and the servers
@@ -216,7 +216,7 @@ On D0 (``ID`` bits 15:8 read 0x02) software can tell whether a ``COMMAND`` or ``
 Clocks, resets and test
 -----------------------
 
-``clk`` and ``reg_clk`` are independent. Both must run while either reset is asserted, and each reset must be held for at least 40 ns. Both resets are synchronized into both clock domains, on assertion as well as release, so a reset never changes ``header_ready``, ``verdict_valid`` or ``reg_ack`` between the neighbours' clock edges. ``rst_n`` alone resets the core: ``header_ready`` and ``verdict_valid`` fall within three ``clk`` cycles, the packets in flight are lost without verdicts, and ``header_ready`` rises again only after the memories are cleared (about 260 cycles). ``meter_out`` keeps following ``meter_in`` throughout. ``reg_rst_n`` alone resets the register port's front end, and packet traffic continues.
+``clk`` and ``reg_clk`` are independent. Both must run while either reset is asserted, and each reset must be held for at least 40 ns. Either clock may stop outside a reset, ``reg_clk`` only while no register request is open, and the block resumes when it runs again. Both resets are synchronized into both clock domains, on assertion as well as release, so a reset never changes ``header_ready``, ``verdict_valid`` or ``reg_ack`` between the neighbours' clock edges. ``rst_n`` alone resets the core: ``header_ready`` and ``verdict_valid`` fall, the packets in flight are lost without verdicts, and ``header_ready`` rises again only after the memories are cleared, at the edges that the interface's section Resets counts. ``meter_out`` keeps following ``meter_in`` throughout. ``reg_rst_n`` alone resets the register port's front end, and packet traffic continues.
 
 In scan shift, ``test_mode`` and ``scan_en`` are high and both clocks run at 10 ns. The 16 chains start at ``scan_in[i]`` and end at ``scan_out[i]``. ASAP7's scan flop has only an inverted output, so the data inverts along a chain.
 

@@ -18,7 +18,7 @@ All ports except the register port and ``reg_clk`` are synchronous to ``clk``.
    * - ``clk``
      - in
      - 1
-     - core clock, 800 MHz (A0), 833 MHz (B0) or 1 GHz (C0, D0, E0 and E1)
+     - core clock, 800 MHz (A0), 833 MHz (B0) or 1 GHz (C0 to F0)
    * - ``rst_n``
      - in
      - 1
@@ -94,7 +94,7 @@ All ports except the register port and ``reg_clk`` are synchronous to ``clk``.
    * - ``reg_read_data``
      - out
      - 32
-     - read data, valid while ``reg_ack`` is high
+     - read data of a read, valid while its ``reg_ack`` is high, and free otherwise
    * - ``scan_en``
      - in
      - 1
@@ -141,7 +141,7 @@ Framing errors give one verdict each, with reason ``FRAMING``:
 Verdict port
 ------------
 
-A verdict is transferred in a cycle where ``verdict_valid`` and ``verdict_ready`` are both high. Every accepted packet gets exactly one verdict. Verdicts can leave in any order, and the handle identifies the packet.
+A verdict is transferred in a cycle where ``verdict_valid`` and ``verdict_ready`` are both high. Once ``verdict_valid`` is high, the block holds it and ``verdict_data`` unchanged until the verdict is accepted. Every accepted packet gets exactly one verdict. Verdicts can leave in any order, and the handle identifies the packet.
 
 .. list-table:: Verdict word
    :header-rows: 1
@@ -163,7 +163,7 @@ A verdict is transferred in a cycle where ``verdict_valid`` and ``verdict_ready`
      - 1 when bytes 1 to 4 read QUIC v2 (0 for ``FRAMING``)
    * - 40
      - token
-     - 1 when the packet passed the field checks and carries our token
+     - 1 when the packet passed the ``FORM``, ``VERSION`` and ``FIELDS`` checks and carries our token
    * - 39:36
      - key slot
      - Retry: slot of the current epoch; reasons 0, 1, 9 to 13: slot named in the token; otherwise 0
@@ -326,7 +326,7 @@ The filter's capacity and the credits that fit it are derived in the specificati
 Register port
 -------------
 
-The register port is a four-phase handshake synchronous to ``reg_clk``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_write_data``, and holds them until it sees ``reg_ack``. The block performs the access in the core clock domain and raises ``reg_ack``, with ``reg_read_data`` valid and held while ``reg_ack`` is high. The master then drops ``reg_req``, and the block drops ``reg_ack``. A new request may start once ``reg_ack`` is low. An access takes about 10 ``reg_clk`` cycles.
+The register port is a four-phase handshake synchronous to ``reg_clk``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_write_data``, and holds them until it sees ``reg_ack``. The block performs the access in the core clock domain and raises ``reg_ack``, with ``reg_read_data`` valid and held while ``reg_ack`` is high. The master then drops ``reg_req``, and the block drops ``reg_ack``. A new request may start once ``reg_ack`` is low. ``reg_ack`` rises with the third ``reg_clk`` edge after the one that first samples ``reg_req`` high, and falls with the third after the one that samples it low.
 
 .. list-table:: Registers (32 bits, word addresses)
    :header-rows: 1
@@ -355,7 +355,7 @@ The register port is a four-phase handshake synchronous to ``reg_clk``. The mast
      - ``COMMAND``
      - write
      - reads 0
-     - bit 0: advance the epoch
+     - bit 0: advance the epoch; a write with bit 0 clear does nothing and leaves ``STATUS`` bit 4
    * - 0x04
      - ``TIME``
      - read, write
@@ -412,7 +412,7 @@ The register port is a four-phase handshake synchronous to ``reg_clk``. The mast
      - 0
      - the same for drop
 
-Other addresses read 0 and ignore writes. All registers are in the core domain and are reset by a core reset.
+Other addresses read 0 and ignore writes, and writes to registers whose access is read are ignored. All registers are in the core domain and are reset by a core reset.
 
 Revision D0 adds ``STATUS`` bits 4 and 5, which read 0 on A0, B0 and C0. A driver that serves several revisions reads ``ID`` bits 15:8 first and uses the two bits only when they read 0x02 or more, since E0 keeps them and its metal revisions may raise the field. Each bit is set by a write that the block ignores because an operation is busy, as the paragraphs on ``COMMAND`` and ``KEY_INSTALL`` say, and stays set until software writes 1 to it or a core reset clears it. Writing 0 leaves it, and so does a register port reset. For example, a driver that writes ``COMMAND`` and then reads ``STATUS`` as 0x00000010 knows that no new advance was started, and writes 0x00000010 to ``STATUS`` before its next attempt.
 
@@ -429,9 +429,9 @@ A write to ``KEY_INSTALL`` while an install is busy is ignored: the install in p
 Resets
 ------
 
-Both resets are active low and are synchronized into both clock domains, on assertion as well as release, so every effect below starts two to three cycles of the receiving clock after the reset is sampled. Each reset must be held low for at least 40 ns (four ``reg_clk`` periods) while both clocks run, which covers every synchronizer stage that it clears.
+Both resets are active low and are synchronized into both clock domains, on assertion as well as release, so every effect below starts with the second or third edge of the receiving clock that samples the reset asserted. Each reset must be held low for at least 40 ns (four ``reg_clk`` periods) while both clocks run, which covers every synchronizer stage that it clears.
 
-``rst_n`` alone resets the core domain. ``header_ready`` and ``verdict_valid`` fall within three ``clk`` cycles, and packets in flight are lost without verdicts. A beat accepted before ``header_ready`` falls is lost with them. Registers return to their reset values, all key slots become invalid, the epoch returns to 0 and ``STATUS`` bit 0 is set. After release the block clears the bucket and filter memories (about 260 cycles) with ``header_ready`` low, and then raises it. ``meter_out`` keeps following ``meter_in`` throughout. In the register port, the request and acknowledge levels are cleared on both sides, so ``reg_ack`` falls.
+``rst_n`` alone resets the core domain. ``header_ready`` and ``verdict_valid`` fall with the second ``clk`` edge that samples ``rst_n`` low, so a transfer can still happen at the first two such edges and at none after. Packets in flight are lost without verdicts. A beat accepted before ``header_ready`` falls is lost with them. Registers return to their reset values, all key slots become invalid, the epoch returns to 0 and ``STATUS`` bit 0 is set. After release the block clears the bucket and filter memories with ``header_ready`` low, and ``header_ready`` rises with the 259th ``clk`` edge that samples ``rst_n`` high. ``meter_out`` keeps following ``meter_in`` throughout. In the register port, the request and acknowledge levels are cleared on both sides, and ``reg_ack`` falls with the third ``reg_clk`` edge that samples either reset low.
 
 ``reg_rst_n`` alone resets the register port's front end. ``reg_ack`` falls, and the request and acknowledge levels are cleared on both sides. The held address and data are left alone. Packet traffic continues unaffected.
 

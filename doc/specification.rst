@@ -26,6 +26,8 @@ Each HKDF job is ten compressions. Extract is two, because the salts' keyed inne
 
 With ``N`` engines the block sustains one Initial per ``663 / N`` cycles. Trial synthesis set ``N = 3`` (``runs/trial_synthesis.rst``), which gives 221 cycles, 3.8 Mpps at 833 MHz and 45 Mpps for the chip's twelve blocks; four engines would give 166 cycles and 5.0 Mpps for 8,000 more cells. The goal is ``N`` times the measured cycles per Initial at most 672. The shared units stay under the engines' rate even at ``N = 5`` (133 cycles): the parser needs about 10 cycles a packet, the unmask 23, the token check about 70 and the decision stage 3.
 
+On an idle block, with the two beats back to back and ``verdict_ready`` high, a checked packet's verdict is transferred 706 ``clk`` cycles after its first beat is accepted.
+
 Header check
 ------------
 
