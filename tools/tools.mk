@@ -46,6 +46,9 @@ PNR_HEAVY_ALLOW := $(PNR_ALLOW) STA-1140 STA-1556 DRT-9890 ANT-9700
 # laypnr's own options, handed to the flow's steps as CTS_ARGS and the like.
 # Without -max_skew the tree builder spends skew on timing.
 PNR_CTS_ARGS := -max_skew 20 -max_slew 60
+# G0's tree has no wire longer than 100 um between two of its cells, so
+# that fewer inner pins pass F0's clock-path limit once routed.
+G0_PNR_CTS_ARGS := $(PNR_CTS_ARGS) -distance_between_buffers 100
 
 # Global routes are timed for setup alone: hold is repaired at the tree and
 # judged again on extracted wires.
