@@ -191,22 +191,30 @@ B0_BUILD ?= build/b0
 C0_PERIOD := 1000
 C0_BUILD ?= build/c0
 
-# one corner or mode of a revision's views: build folder, period (ps)
+# A revision's constraints of a mode, as its sign-off configuration names
+# them: configuration, mode
+signoff_sdc = $(shell python3 -c "import tomllib; print(next(mode['sdc'][0] for mode in \
+	tomllib.load(open('$(1)', 'rb'))['mode'] if mode['name'] == '$(2)'))")
+
+# one corner or mode of a revision's views: build folder, period (ps),
+# sign-off configuration
 define view_session
 	@mkdir -p $(1)/logs
-	@FLOW_BUILD=$(1) FLOW_PERIOD=$(2) FLOW_VIEW=$* $(call PNR_VIEWS_STAGE,flow/views.tcl) > $(1)/logs/views_$*.log 2>&1 || \
+	@FLOW_BUILD=$(1) FLOW_PERIOD=$(2) FLOW_VIEW=$* FLOW_SDC_FUNC=$(call signoff_sdc,$(3),func) \
+	FLOW_SDC_SHIFT=$(call signoff_sdc,$(3),shift) $(call PNR_VIEWS_STAGE,flow/views.tcl) > $(1)/logs/views_$*.log 2>&1 || \
 	{ tail -25 $(1)/logs/views_$*.log; exit 1; }
 endef
 
-# views of one revision: build folder, period (ps)
+# views of one revision: build folder, period (ps), sign-off configuration
 define revision_views
-$(1)/stamps/views: flow/views.tcl tools/pnr_views.tcl $$(SETTINGS) $$(SDC) $(1)/final.odb $(1)/final/tilcara.def $(1)/final/tilcara.spef FORCE
+$(1)/stamps/views: flow/views.tcl tools/pnr_views.tcl $$(SETTINGS) $$(SDC) $(3) $$(call signoff_sdc,$(3),func) \
+	$$(call signoff_sdc,$(3),shift) $(1)/final.odb $(1)/final/tilcara.def $(1)/final/tilcara.spef FORCE
 	$$(content_stamp)
 
 $(1)/views/tilcara_%.lib: $(1)/stamps/views
-	$$(call view_session,$(1),$(2))
+	$$(call view_session,$(1),$(2),$(3))
 $(1)/views/tilcara_%.sdc: $(1)/stamps/views
-	$$(call view_session,$(1),$(2))
+	$$(call view_session,$(1),$(2),$(3))
 $(1)/views/tilcara.lef: $(1)/views/tilcara_slow.lib ;
 
 $(addprefix $(1)/views/,$(VIEW_COPIES)): $(1)/views/%: $(1)/final/%
@@ -225,13 +233,13 @@ revision_view_files = $(addprefix $(1)/views/,tilcara.odb $(VIEW_COPIES) tilcara
 	$(foreach corner,$(VIEW_CORNERS),tilcara_$(corner).lib tilcara_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),tilcara_$(mode).sdc))
 
-$(eval $(call revision_views,$(BUILD),$(A0_PERIOD)))
-$(eval $(call revision_views,$(B0_BUILD),$(B0_PERIOD)))
-$(eval $(call revision_views,$(C0_BUILD),$(C0_PERIOD)))
-$(eval $(call revision_views,$(D0_BUILD),$(C0_PERIOD)))
-$(eval $(call revision_views,$(E0_BUILD),$(C0_PERIOD)))
-$(eval $(call revision_views,$(E1_BUILD),$(C0_PERIOD)))
-$(eval $(call revision_views,$(F0_BUILD),$(C0_PERIOD)))
+$(eval $(call revision_views,$(BUILD),$(A0_PERIOD),signoff/tilcara.toml))
+$(eval $(call revision_views,$(B0_BUILD),$(B0_PERIOD),signoff/tilcara_b0.toml))
+$(eval $(call revision_views,$(C0_BUILD),$(C0_PERIOD),signoff/tilcara_c0.toml))
+$(eval $(call revision_views,$(D0_BUILD),$(C0_PERIOD),signoff/tilcara_d0.toml))
+$(eval $(call revision_views,$(E0_BUILD),$(C0_PERIOD),signoff/tilcara_e0.toml))
+$(eval $(call revision_views,$(E1_BUILD),$(C0_PERIOD),signoff/tilcara_e1.toml))
+$(eval $(call revision_views,$(F0_BUILD),$(C0_PERIOD),signoff/tilcara_f0.toml))
 $(BUILD)/final.odb: $(FINAL)/tilcara.def ;
 
 .PHONY: views-b0 views-c0 views-d0 views-e0 views-e1 check-models check-models-b0 check-models-c0 \
@@ -249,11 +257,11 @@ views-f0: $(call revision_view_files,$(F0_BUILD))
 # corner: the block in a session of its own, then the model in a wrapper.
 MODEL_CHECK_CORNERS := slow fast
 
-# model check of a revision: build folder, period (ps)
+# model check of a revision: build folder, period (ps), sign-off configuration
 define model_check
 	@mkdir -p $(1)/logs
 	@status=0; for corner in $(MODEL_CHECK_CORNERS); do \
-	  export FLOW_BUILD=$(1) FLOW_PERIOD=$(2) FLOW_CORNER=$$corner; \
+	  export FLOW_BUILD=$(1) FLOW_PERIOD=$(2) FLOW_CORNER=$$corner FLOW_SDC_FUNC=$(call signoff_sdc,$(3),func); \
 	  MODEL_CHECK_STEP=block openroad -no_splash -exit signoff/scripts/model_check.tcl > $(1)/logs/model_check_block_$$corner.log 2>&1 && \
 	  MODEL_CHECK_STEP=model sta -no_splash -exit signoff/scripts/model_check.tcl > $(1)/logs/model_check_$$corner.log 2>&1 || status=1; \
 	  grep -hs '^model_check' $(1)/logs/model_check_block_$$corner.log $(1)/logs/model_check_$$corner.log; \
@@ -261,19 +269,19 @@ define model_check
 endef
 
 check-models: $(foreach corner,$(MODEL_CHECK_CORNERS),$(BUILD)/views/tilcara_$(corner).lib)
-	$(call model_check,$(BUILD),$(A0_PERIOD))
+	$(call model_check,$(BUILD),$(A0_PERIOD),signoff/tilcara.toml)
 check-models-b0: $(foreach corner,$(MODEL_CHECK_CORNERS),$(B0_BUILD)/views/tilcara_$(corner).lib)
-	$(call model_check,$(B0_BUILD),$(B0_PERIOD))
+	$(call model_check,$(B0_BUILD),$(B0_PERIOD),signoff/tilcara_b0.toml)
 check-models-c0: $(foreach corner,$(MODEL_CHECK_CORNERS),$(C0_BUILD)/views/tilcara_$(corner).lib)
-	$(call model_check,$(C0_BUILD),$(C0_PERIOD))
+	$(call model_check,$(C0_BUILD),$(C0_PERIOD),signoff/tilcara_c0.toml)
 check-models-d0: $(foreach corner,$(MODEL_CHECK_CORNERS),$(D0_BUILD)/views/tilcara_$(corner).lib)
-	$(call model_check,$(D0_BUILD),$(C0_PERIOD))
+	$(call model_check,$(D0_BUILD),$(C0_PERIOD),signoff/tilcara_d0.toml)
 check-models-e0: $(foreach corner,$(MODEL_CHECK_CORNERS),$(E0_BUILD)/views/tilcara_$(corner).lib)
-	$(call model_check,$(E0_BUILD),$(C0_PERIOD))
+	$(call model_check,$(E0_BUILD),$(C0_PERIOD),signoff/tilcara_e0.toml)
 check-models-e1: $(foreach corner,$(MODEL_CHECK_CORNERS),$(E1_BUILD)/views/tilcara_$(corner).lib)
-	$(call model_check,$(E1_BUILD),$(C0_PERIOD))
+	$(call model_check,$(E1_BUILD),$(C0_PERIOD),signoff/tilcara_e1.toml)
 check-models-f0: $(foreach corner,$(MODEL_CHECK_CORNERS),$(F0_BUILD)/views/tilcara_$(corner).lib)
-	$(call model_check,$(F0_BUILD),$(C0_PERIOD))
+	$(call model_check,$(F0_BUILD),$(C0_PERIOD),signoff/tilcara_f0.toml)
 
 # GDS, merged by KLayout from the final DEF and the cells' layouts
 gds: $(FINAL)/tilcara.gds

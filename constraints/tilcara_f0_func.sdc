@@ -1,8 +1,8 @@
-# Tilcara-QIV F0, functional mode (ps, fF)
+# Tilcara-QIV F0 and G0, functional mode (ps, fF)
 
-# Synthesis and repair set clk_period to 1200 ps so that A0 carries the B0 margin.
+# F0 and G0 run at 1 GHz. A layout step may set clk_period first.
 if {![info exists clk_period]} {
-    set clk_period 1250
+    set clk_period 1000
 }
 set reg_clk_period 10000
 

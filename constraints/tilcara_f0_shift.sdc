@@ -1,4 +1,4 @@
-# Tilcara-QIV F0, scan shift mode (ps, fF)
+# Tilcara-QIV F0 and G0, scan shift mode (ps, fF)
 
 set clk_period 10000
 set reg_clk_period 10000

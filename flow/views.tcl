@@ -2,12 +2,20 @@
 # functional period FLOW_PERIOD in ps). FLOW_VIEW names a corner (slow,
 # typical or fast), whose Liberty model is written, with the abstract LEF at
 # the slow corner, or a mode (func or shift), whose SDC is written.
+# FLOW_SDC_FUNC and FLOW_SDC_SHIFT name the constraints of the revision's
+# sign-off, A0's by default.
 source [file join [file dirname [info script]] settings.tcl]
 
 set view $::env(FLOW_VIEW)
 set clk_period $::env(FLOW_PERIOD)
 set views $build/views
 file mkdir $views
+set constraints [dict create func constraints/tilcara_func.sdc shift constraints/tilcara_shift.sdc]
+foreach mode {func shift} {
+    if {[info exists ::env(FLOW_SDC_[string toupper $mode])]} {
+        dict set constraints $mode $::env(FLOW_SDC_[string toupper $mode])
+    }
+}
 
 read_db $build/final.odb
 set clock_tree_built 1
@@ -29,7 +37,7 @@ if {$view in {func shift}} {
         read_liberty -corner slow $library
     }
     read_spef $build/final/tilcara.spef
-    read_sdc constraints/tilcara_$view.sdc
+    read_sdc [dict get $constraints $view]
     write_sdc $views/tilcara_$view.sdc
 
     # The handed-off SDC must stand alone, with no file of ours or of the
@@ -62,7 +70,7 @@ if {$corner eq "slow"} {
 # the SDC's set_driving_cell.
 rename set_driving_cell flow_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc constraints/tilcara_func.sdc
+read_sdc [dict get $constraints func]
 rename set_driving_cell {}
 rename flow_set_driving_cell set_driving_cell
 

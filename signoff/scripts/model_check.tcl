@@ -1,4 +1,4 @@
-# usage: FLOW_BUILD=build/flow FLOW_PERIOD=1250 FLOW_CORNER=slow MODEL_CHECK_STEP=block openroad -no_splash -exit signoff/scripts/model_check.tcl,
+# usage: FLOW_BUILD=build/flow FLOW_PERIOD=1250 FLOW_CORNER=slow [FLOW_SDC_FUNC=SDC] MODEL_CHECK_STEP=block openroad -no_splash -exit signoff/scripts/model_check.tcl,
 #        then MODEL_CHECK_STEP=model with sta in place of openroad (MODEL_CHECK_LIBRARY=FILE compares another model)
 
 set build build/flow
@@ -11,6 +11,10 @@ set clk_period $::env(FLOW_PERIOD)
 set out $build/model_check
 set figures_file $out/block_$corner.txt
 set library $build/views/tilcara_$corner.lib
+set constraints constraints/tilcara_func.sdc
+if {[info exists ::env(FLOW_SDC_FUNC)]} {
+    set constraints $::env(FLOW_SDC_FUNC)
+}
 if {[info exists ::env(MODEL_CHECK_LIBRARY)]} {
     set library $::env(MODEL_CHECK_LIBRARY)
 }
@@ -113,7 +117,7 @@ if {$step eq "block"} {
     # no driving cell, as the model was written
     rename set_driving_cell flow_set_driving_cell
     proc set_driving_cell {args} {}
-    read_sdc constraints/tilcara_func.sdc
+    read_sdc $constraints
     rename set_driving_cell {}
     rename flow_set_driving_cell set_driving_cell
     set_clock_uncertainty -setup 0 [all_clocks]
