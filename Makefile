@@ -28,6 +28,7 @@ include eco/d0.mk
 include eco/e0.mk
 include eco/e1.mk
 include eco/f0.mk
+include eco/g0.mk
 
 .PHONY: synth floorplan place report equivalence early check-floorplan picture ci-flow clean-flow FORCE units function model ci signoff \
 	cts route final gds full check-utilization check-vt-share check-clock-tree picture-final doc-picture views paths \
@@ -240,10 +241,11 @@ $(eval $(call revision_views,$(D0_BUILD),$(C0_PERIOD),signoff/tilcara_d0.toml))
 $(eval $(call revision_views,$(E0_BUILD),$(C0_PERIOD),signoff/tilcara_e0.toml))
 $(eval $(call revision_views,$(E1_BUILD),$(C0_PERIOD),signoff/tilcara_e1.toml))
 $(eval $(call revision_views,$(F0_BUILD),$(C0_PERIOD),signoff/tilcara_f0.toml))
+$(eval $(call revision_views,$(G0_BUILD),$(C0_PERIOD),signoff/tilcara_g0.toml))
 $(BUILD)/final.odb: $(FINAL)/tilcara.def ;
 
 .PHONY: views-b0 views-c0 views-d0 views-e0 views-e1 check-models check-models-b0 check-models-c0 \
-	check-models-d0 check-models-e0 check-models-e1 check-models-f0 views-f0 reset-xcheck-f0 scan-shift-f0 reset-xcheck-b0 scan-shift-b0 reset-xcheck-c0 scan-shift-c0 \
+	check-models-d0 check-models-e0 check-models-e1 check-models-f0 views-f0 check-models-g0 views-g0 reset-xcheck-f0 scan-shift-f0 reset-xcheck-b0 scan-shift-b0 reset-xcheck-c0 scan-shift-c0 \
 	reset-xcheck-d0 scan-shift-d0 reset-xcheck-e0 scan-shift-e0 reset-xcheck-e1 scan-shift-e1
 views: $(call revision_view_files,$(BUILD))
 views-b0: $(call revision_view_files,$(B0_BUILD))
@@ -252,6 +254,7 @@ views-d0: $(call revision_view_files,$(D0_BUILD))
 views-e0: $(call revision_view_files,$(E0_BUILD))
 views-e1: $(call revision_view_files,$(E1_BUILD))
 views-f0: $(call revision_view_files,$(F0_BUILD))
+views-g0: $(call revision_view_files,$(G0_BUILD))
 
 # The Liberty models at SS and FF against the block's own timing at the same
 # corner: the block in a session of its own, then the model in a wrapper.
@@ -282,6 +285,8 @@ check-models-e1: $(foreach corner,$(MODEL_CHECK_CORNERS),$(E1_BUILD)/views/tilca
 	$(call model_check,$(E1_BUILD),$(C0_PERIOD),signoff/tilcara_e1.toml)
 check-models-f0: $(foreach corner,$(MODEL_CHECK_CORNERS),$(F0_BUILD)/views/tilcara_$(corner).lib)
 	$(call model_check,$(F0_BUILD),$(C0_PERIOD),signoff/tilcara_f0.toml)
+check-models-g0: $(foreach corner,$(MODEL_CHECK_CORNERS),$(G0_BUILD)/views/tilcara_$(corner).lib)
+	$(call model_check,$(G0_BUILD),$(C0_PERIOD),signoff/tilcara_g0.toml)
 
 # GDS, merged by KLayout from the final DEF and the cells' layouts
 gds: $(FINAL)/tilcara.gds
@@ -465,7 +470,9 @@ OWN_CHECKS := check-utilization check-vt-share check-clock-tree check-models \
 	check-clock-tree-e1 check-models-e1 reset-xcheck-e1 scan-shift-e1 e1-netlist-bench \
 	check-clock-slew-a0 check-clock-slew-b0 check-clock-slew-c0 check-clock-slew-d0 check-clock-slew-e0 check-clock-slew-e1 \
 	f0-equivalence f0-equivalence-field-03 check-floorplan-f0 check-vt-share-f0 check-utilization-f0 check-chains-f0 \
-	check-clock-tree-f0 check-clock-slew-f0 check-clock-slew-f0-low check-models-f0 reset-xcheck-f0 scan-shift-f0
+	check-clock-tree-f0 check-clock-slew-f0 check-clock-slew-f0-low check-models-f0 reset-xcheck-f0 scan-shift-f0 \
+	g0-equivalence g0-bench-unmended check-floorplan-g0 check-vt-share-g0 check-utilization-g0 check-chains-g0 \
+	check-clock-tree-g0 check-clock-slew-g0 check-models-g0 reset-xcheck-g0 scan-shift-g0
 
 # The whole sign-off: A0 to GDS with its views, B0 and C0 through their ECO
 # rounds with their views (C0 after its plan), D0 by its functional ECO on
@@ -481,7 +488,8 @@ SIGNOFF_OUT_D0 := build/signoff/tilcara_d0
 SIGNOFF_OUT_E0 := build/signoff/tilcara_e0
 SIGNOFF_OUT_E1 := build/signoff/tilcara_e1
 SIGNOFF_OUT_F0 := build/signoff/tilcara_f0
-signoff: full b0 views-b0 c0-plan c0 views-c0 d0-synth d0 views-d0 e0 views-e0 e1-synth e1 views-e1 f0-synth f0 views-f0 reset-xcheck \
+SIGNOFF_OUT_G0 := build/signoff/tilcara_g0
+signoff: full b0 views-b0 c0-plan c0 views-c0 d0-synth d0 views-d0 e0 views-e0 e1-synth e1 views-e1 f0-synth f0 views-f0 g0 views-g0 reset-xcheck \
 	scan-shift reset-xcheck-final scan-shift-final
 	@status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -492,6 +500,7 @@ signoff: full b0 views-b0 c0-plan c0 views-c0 d0-synth d0 views-d0 e0 views-e0 e
 	signoff run signoff/tilcara_e0.toml --out $(SIGNOFF_OUT_E0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tilcara_e1.toml --out $(SIGNOFF_OUT_E1) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tilcara_f0.toml --out $(SIGNOFF_OUT_F0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/tilcara_g0.toml --out $(SIGNOFF_OUT_G0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # the unused-spare rule of the own checks on a small hand-made block, and
@@ -501,7 +510,7 @@ spare-rules:
 	python3 tests/signoff/chain_balance.py
 
 # the CI run: every step, then the count of passed and failed steps
-CI_STEPS ?= units function+d0-function+e1-function+f0-function ci-flow reset-xcheck scan-shift spare-rules
+CI_STEPS ?= units function+d0-function+e1-function+f0-function g0-function+g0-bench-unmended ci-flow reset-xcheck scan-shift spare-rules
 ci:
 	bash scripts/run_ci.sh $(CI_STEPS)
 

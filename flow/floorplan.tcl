@@ -57,6 +57,10 @@ set least_height [expr {[lindex $meter_band 1] + $context_height}]
 set core_height [expr {max($core_height, $least_height)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil(2.0 * $core_height / $site_width) * $site_width}]
+# a revision that must keep an earlier outline gives its core size
+if {[info exists core_outline]} {
+    lassign $core_outline core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" \

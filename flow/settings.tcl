@@ -400,3 +400,9 @@ proc b0_figures {file label} {
     flush $file
     list $setup_failing $hold_failing
 }
+
+# A revision laid out anew keeps its changes to these settings in a file of
+# its own, named by FLOW_OVERRIDES.
+if {[info exists ::env(FLOW_OVERRIDES)]} {
+    source $::env(FLOW_OVERRIDES)
+}

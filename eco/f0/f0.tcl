@@ -62,6 +62,11 @@ if {[info exists ::env(F0_NEW_NET_RULE)]} {
 set f0_revision 0x04
 set f0_revision_bits {8 9 10}
 
+# G0 runs these steps on a new layout, which has no revision field.
+if {[info exists ::env(F0_REVISION_BITS)]} {
+    set f0_revision_bits $::env(F0_REVISION_BITS)
+}
+
 # The clock-path transition limit of an SDC, in its own units
 proc f0_sdc_limit {sdc} {
     set limit ""

@@ -1,0 +1,212 @@
+# G0: F0's function with the replay window judged on each token's whole
+# epoch (the epoch of the key under which its tag passed) and ID revision
+# 0x05, made by a new layout run of the patched RTL. The released RTL,
+# testbench and model stay as they are; G0's changes are the patches in
+# eco/g0/, applied after D0's, E1's and F0's to a copy in G0's build folder.
+# The Makefile includes this after eco/f0.mk.
+
+g0_default_goal := $(.DEFAULT_GOAL)
+
+G0_BUILD ?= build/g0
+G0_STAMPS := $(G0_BUILD)/stamps
+G0_LOGS := $(G0_BUILD)/logs
+G0_SRC := $(G0_BUILD)/src
+G0_PATCHES := $(F0_PATCHES) $(wildcard eco/g0/rtl.patch eco/g0/model.patch eco/g0/tb.patch)
+G0_RTL_PATCHES := eco/d0/rtl.patch eco/e1/rtl.patch eco/f0/rtl.patch eco/g0/rtl.patch
+
+# The flow's own make runs on G0's list, so the copy is made from the
+# released list and files, named here and not through RTL_LIST.
+G0_RELEASED_LIST := rtl/design_files.f
+G0_RELEASED_FILES := $(wildcard rtl/*.sv rtl/*.svh)
+
+.PHONY: g0-src g0-function g0-bench-sim g0-bench-unmended
+
+# the copy of rtl/, model/ and tb/ with D0's, E1's, F0's and G0's patches
+g0-src: $(G0_SRC)/design_files.f
+
+$(G0_STAMPS)/src: $(G0_PATCHES) $(G0_RELEASED_LIST) $(G0_RELEASED_FILES) $(wildcard model/*.sv tb/*.sv tb/*.svh) FORCE
+	$(content_stamp)
+$(G0_SRC)/design_files.f: $(G0_STAMPS)/src
+	@rm -rf $(G0_SRC) && mkdir -p $(G0_SRC)
+	@cp -r rtl model tb $(G0_SRC)/
+	@for patch in $(G0_PATCHES); do \
+	  patch -s -p1 --no-backup-if-mismatch -d $(G0_SRC) < $$patch || { echo "g0: $$patch does not apply"; exit 1; }; \
+	done
+	@sed -e 's:^rtl/:$(G0_SRC)/rtl/:' -e 's:^+incdir+rtl:+incdir+$(G0_SRC)/rtl:' $(G0_RELEASED_LIST) > $@
+	@echo "g0: $(G0_SRC) patched with $(G0_PATCHES)"
+
+# the sign-off command's function checks on G0's copy, every run at 1.0 ns
+g0-function: $(G0_SRC)/design_files.f
+	signoff run signoff/tilcara_g0.toml --only design,bench,coverage,mutants --out build/signoff-function-g0 -j 4
+
+# G0's testbench runs in the project's simulator, each at the period
+# G0_SIM_PERIOD instead of the 1.0 ns that its design file gives
+G0_SIM_PERIOD ?= 1.0
+G0_SIM_RUNS := $(shell python3 -c "import json; print(' '.join('@'.join(word for word in run.split() \
+	if not word.startswith('+period_ns=')) for run in json.load(open('eco/g0/design.json'))['bench']['plusargs']))")
+
+g0-bench-sim: $(G0_SRC)/design_files.f
+	@status=0; index=0; for run in $(G0_SIM_RUNS); do \
+	  index=$$((index + 1)); \
+	  $(MAKE) --no-print-directory bench-rtl XSIM_BUILD=build/scripts-g0 XSIM_BENCH_SRC=$(G0_SRC) \
+	  XSIM_BENCH_NAME=bench_$${index}_$(G0_SIM_PERIOD) XSIM_BENCH_ARGS="$$(echo $$run | tr '@' ' ') +period_ns=$(G0_SIM_PERIOD)" || status=1; \
+	done; exit $$status
+
+# G0's bench and model on F0's RTL, a copy with every patch but G0's RTL
+# patch. The advance run, which goes on with the three epoch runs, and each
+# epoch run alone at its own period must fail there on the copy's verdict
+# (TOKEN_NEW where the model gives EPOCH), and none may fail on its own
+# stimulus checks, whose messages begin with "bench:". The runs go on past
+# the first error, so the log shows every miss.
+G0_UNMENDED := $(G0_BUILD)/unmended
+G0_UNMENDED_PATCHES := $(filter-out eco/g0/rtl.patch,$(G0_PATCHES))
+G0_EPOCH_RUNS := +test=advance@+seed=5@+period_ns=1.0 +test=epoch_stall@+seed=12@+period_ns=1.0 \
+	+test=epoch_lifetime@+seed=13@+period_ns=1.0 +test=epoch_backlog@+seed=14@+period_ns=1.25
+G0_WINDOW_ERROR := ERROR .*verdict of copy of the token of epoch 1.*reason 12 v2 .*seen .*action 0 reason 0 v2
+
+$(G0_STAMPS)/unmended: $(G0_UNMENDED_PATCHES) $(G0_RELEASED_LIST) $(G0_RELEASED_FILES) $(wildcard model/*.sv tb/*.sv tb/*.svh) FORCE
+	$(content_stamp)
+$(G0_UNMENDED)/design_files.f: $(G0_STAMPS)/unmended
+	@rm -rf $(G0_UNMENDED) && mkdir -p $(G0_UNMENDED)
+	@cp -r rtl model tb $(G0_UNMENDED)/
+	@for patch in $(G0_UNMENDED_PATCHES); do \
+	  patch -s -p1 --no-backup-if-mismatch -d $(G0_UNMENDED) < $$patch || { echo "g0: $$patch does not apply"; exit 1; }; \
+	done
+	@sed -e 's:^rtl/:$(G0_UNMENDED)/rtl/:' -e 's:^+incdir+rtl:+incdir+$(G0_UNMENDED)/rtl:' $(G0_RELEASED_LIST) > $@
+	@echo "g0: $(G0_UNMENDED) patched with $(G0_UNMENDED_PATCHES)"
+
+g0-bench-unmended: $(G0_UNMENDED)/design_files.f
+	@status=0; for run in $(G0_EPOCH_RUNS); do \
+	  name=unmended_$$(echo $$run | sed 's/^+test=//; s/@.*//'); log=build/scripts-g0/$$name.log; \
+	  if $(MAKE) --no-print-directory bench-rtl XSIM_BUILD=build/scripts-g0 XSIM_BENCH_SRC=$(G0_UNMENDED) \
+	    XSIM_BENCH_NAME=$$name XSIM_BENCH_ARGS="$$(echo $$run | tr '@' ' ') +error_limit=20" > /dev/null 2>&1; then \
+	    echo "g0 unmended: $$name passed on F0's RTL"; status=1; continue; \
+	  fi; \
+	  if ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "g0 unmended: $$name ended without the bench's verdict"; tail -5 $$log; status=1; continue; \
+	  fi; \
+	  if grep -q 'ERROR cycle [0-9]*: bench:' $$log; then \
+	    echo "g0 unmended: $$name missed its case"; grep 'ERROR cycle [0-9]*: bench:' $$log | head -3; status=1; continue; \
+	  fi; \
+	  if ! grep -qE '$(G0_WINDOW_ERROR)' $$log; then \
+	    echo "g0 unmended: $$name failed, but not on the window"; grep ERROR $$log | head -3; status=1; continue; \
+	  fi; \
+	  echo "g0 unmended: $$name fails as expected: $$(grep -c 'ERROR cycle' $$log) errors, the first:"; \
+	  grep -m1 -E '$(G0_WINDOW_ERROR)' $$log | cut -c1-400; \
+	done; exit $$status
+
+# G0's layout is a new run of the flow on G0's copy, in its own folder with
+# its own settings, then C0's timing round to 1.0 ns, then F0's clock-tree
+# steps, which add tree buffers until every clock pin meets F0's limit. The
+# tree steps run without F0's revision field, and their hold repair may move
+# and size cells, whose nets are then routed again.
+G0_FLOW := $(G0_BUILD)/flow
+G0_ROUND := $(G0_BUILD)/c0
+G0_TREE := $(G0_BUILD)/tree
+G0_FINAL := $(G0_BUILD)/final
+G0_OVERRIDES ?= flow/g0.tcl
+G0_FLOW_MAKE = FLOW_BUILD=$(G0_FLOW) FLOW_OVERRIDES=$(G0_OVERRIDES) $(MAKE) --no-print-directory BUILD=$(G0_FLOW) \
+	RTL_LIST=$(G0_SRC)/design_files.f SETTINGS="$(SETTINGS) $(G0_OVERRIDES)" PNR_CTS_ARGS="$(G0_PNR_CTS_ARGS)"
+G0_TREE_MAKE = F0_REVISION_BITS= F0_CELLS_MAY_MOVE=1 $(MAKE) --no-print-directory F0_E1=$(G0_ROUND) F0_BUILD=$(G0_TREE) \
+	E1_BUILD=$(G0_FLOW) C0_A0=$(G0_FLOW)
+
+.PHONY: g0-flow g0-round g0-tree g0
+
+g0-flow: $(G0_SRC)/design_files.f
+	+@$(G0_FLOW_MAKE) $(G0_FLOW)/final/tilcara.def
+
+g0-round: g0-flow
+	+@$(MAKE) --no-print-directory C0_A0=$(G0_FLOW) C0_BUILD=$(G0_ROUND) $(G0_ROUND)/final/tilcara.def
+
+g0-tree: g0-round
+	+@$(G0_TREE_MAKE) $(G0_TREE)/final/tilcara.def
+
+g0: g0-tree
+	+@$(MAKE) --no-print-directory $(G0_FINAL)/tilcara.gds $(G0_BUILD)/synth/tilcara.v
+
+# G0's products: the tree steps' final round, with the flow's stitch record
+# and synthesis, and the database as the placed one for the netlist scripts
+$(G0_FINAL)/tilcara.def: $(G0_TREE)/final/tilcara.def
+	@mkdir -p $(G0_FINAL) $(G0_LOGS)
+	cp $(G0_TREE)/final/tilcara.def $(G0_TREE)/final/tilcara.v $(G0_TREE)/final/tilcara.spef $(G0_FINAL)/
+	cp $(G0_TREE)/final.odb $(G0_BUILD)/final.odb
+	cp $(G0_TREE)/final.odb $(G0_BUILD)/placed.odb
+	cp $(G0_FLOW)/logs/scan_stitch.log $(G0_LOGS)/scan_stitch.log
+$(G0_FINAL)/tilcara.v $(G0_FINAL)/tilcara.spef $(G0_BUILD)/final.odb $(G0_BUILD)/placed.odb \
+	$(G0_LOGS)/scan_stitch.log: $(G0_FINAL)/tilcara.def ;
+
+$(G0_BUILD)/synth/tilcara.v: $(G0_FLOW)/synth/tilcara.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(G0_STAMPS)/gds: flow/gds.py $(G0_FINAL)/tilcara.def FORCE
+	$(content_stamp)
+$(G0_FINAL)/tilcara.gds: $(G0_STAMPS)/gds
+	@mkdir -p $(G0_LOGS)
+	@python3 flow/gds.py --flavours L,SL $(G0_FINAL)/tilcara.def $@ > $(G0_LOGS)/gds.log 2>&1 || \
+	{ tail -25 $(G0_LOGS)/gds.log; exit 1; }
+	@tail -2 $(G0_LOGS)/gds.log
+
+# The RTL against G0's synthesis, in the flow's own folder, and G0's final
+# netlist against that synthesis with the registers paired by name
+G0_EQ := $(G0_BUILD)/equivalence
+.PHONY: g0-equivalence
+g0-equivalence: $(G0_EQ)/final.pass
+	+@$(G0_FLOW_MAKE) $(G0_FLOW)/equivalence/rtl.pass
+
+$(G0_EQ)/in/synth.v: $(G0_BUILD)/synth/tilcara.v flow/eq_netlist.tcl
+	@mkdir -p $(G0_LOGS)
+	@FLOW_BUILD=$(G0_BUILD) FLOW_EQ_FROM=synth $(call PNR_STAGE,flow/eq_netlist.tcl) > $(G0_LOGS)/eq_synth.log 2>&1 || \
+	{ tail -25 $(G0_LOGS)/eq_synth.log; exit 1; }
+
+$(G0_EQ)/in/placed.v: $(G0_BUILD)/placed.odb flow/eq_netlist.tcl
+	@mkdir -p $(G0_LOGS)
+	@FLOW_BUILD=$(G0_BUILD) FLOW_EQ_FROM=placed $(call PNR_STAGE,flow/eq_netlist.tcl) > $(G0_LOGS)/eq_final.log 2>&1 || \
+	{ tail -25 $(G0_LOGS)/eq_final.log; exit 1; }
+
+$(G0_EQ)/final.pass: SLOW_LIBRARIES += $(B0_VT_LIBRARIES)
+$(G0_EQ)/final.pass: $(G0_EQ)/in/synth.v $(G0_EQ)/in/placed.v $(EQ_TEMPLATES)
+	@rm -f $@
+	@$(call EQ_JOB,placed,$(G0_EQ)/placed.yaml,free)
+	@start=$$(date +%s); ($(call EQ_RUN,$(G0_EQ),placed)) && \
+	echo "g0 equivalence final: $$(( $$(date +%s) - start )) s" | tee -a $(G0_LOGS)/times.txt
+	@touch $@
+
+# G0's own checks. G0 keeps A0's outline, macros and power grid.
+.PHONY: check-floorplan-g0 check-vt-share-g0 check-utilization-g0 check-chains-g0 check-clock-tree-g0 \
+	check-clock-slew-g0 reset-xcheck-g0 scan-shift-g0
+check-floorplan-g0: $(G0_FINAL)/tilcara.def
+	python3 signoff/scripts/floorplan_match.py $(C0_A0)/final/tilcara.def $(G0_FINAL)/tilcara.def
+
+check-vt-share-g0: $(G0_FINAL)/tilcara.def
+	python3 signoff/scripts/vt_share.py $(G0_FINAL)/tilcara.def
+
+check-utilization-g0: $(G0_FINAL)/tilcara.def $(G0_BUILD)/synth/tilcara.v
+	python3 signoff/scripts/utilization.py $(G0_FINAL)/tilcara.def $(G0_BUILD)/synth/tilcara.v
+
+check-chains-g0: $(G0_FINAL)/tilcara.def
+	python3 signoff/scripts/def_chains.py $(G0_FINAL)/tilcara.def
+
+check-clock-tree-g0: $(G0_FINAL)/tilcara.def
+	@mkdir -p $(G0_LOGS)
+	@FLOW_BUILD=$(G0_BUILD) openroad -no_splash -exit signoff/scripts/clock_tree.tcl > $(G0_LOGS)/clock_tree.log 2>&1; \
+	status=$$?; grep -v '^\[' $(G0_LOGS)/clock_tree.log | tail -25; exit $$status
+
+# F0's clock-path limit, which G0 keeps, at SS, TT and FF in both modes
+check-clock-slew-g0: $(G0_FINAL)/tilcara.def $(G0_FINAL)/tilcara.spef $(F0_SDC)
+	@mkdir -p $(G0_LOGS)
+	@status=0; for mode in func shift; do \
+	  FLOW_BUILD=$(G0_BUILD) CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_SDC=constraints/tilcara_f0_$$mode.sdc \
+	  CLOCK_SLEW_TABLE=$(G0_LOGS)/clock_slew_$$mode.txt \
+	  openroad -no_splash -exit signoff/scripts/clock_slew.tcl > $(G0_LOGS)/clock_slew_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(bar|worst|miss|clock_slew)' $(G0_LOGS)/clock_slew_$$mode.log; \
+	done; exit $$status
+
+reset-xcheck-g0: $(G0_FINAL)/tilcara.v $(G0_SRC)/design_files.f
+	@$(MAKE) --no-print-directory reset-xcheck-final XSIM_FINAL_NETLIST=$(G0_FINAL)/tilcara.v XSIM_BUILD=build/scripts-g0 \
+	XSIM_PACKAGE=$(G0_SRC)/rtl/tilcara_pkg.sv
+scan-shift-g0: $(G0_FINAL)/tilcara.v $(G0_LOGS)/scan_stitch.log $(G0_BUILD)/placed.odb
+	@$(MAKE) --no-print-directory scan-shift-final XSIM_FINAL_NETLIST=$(G0_FINAL)/tilcara.v XSIM_BUILD=build/scripts-g0 \
+	XSIM_FLOW=$(G0_BUILD)
+
+.DEFAULT_GOAL := $(g0_default_goal)
