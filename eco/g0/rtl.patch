@@ -1,6 +1,5 @@
-diff -ru a/rtl/context_store.sv c/rtl/context_store.sv
---- a/rtl/context_store.sv	2026-12-27 23:19:13.092824030 +0000
-+++ c/rtl/context_store.sv	2026-12-27 23:32:25.273912940 +0000
+--- a/rtl/context_store.sv
++++ b/rtl/context_store.sv
 @@ -45,6 +45,9 @@
    output logic [127:0] token_job_address,
    output logic [15:0] token_job_port,
@@ -46,44 +45,35 @@ diff -ru a/rtl/context_store.sv c/rtl/context_store.sv
        for (int step = 4; step >= 1; step--) begin
          candidate = last_grant + 2'(step);
          if (read_request[candidate]) begin
-@@ -306,14 +329,26 @@
+@@ -305,13 +328,22 @@
+   // macros
    logic [3:0][255:0] read_data;
  
++  // The token's macro also takes the epoch's read and write-back.
    for (genvar m = 0; m < 4; m++) begin : g_macro
--    sram_64x256 u_sram (
--      .clk(clk),
++    logic epoch_access;
++    logic [255:0] write_data;
++
++    assign epoch_access = m == 2 && (epoch_read | epoch_take);
++    assign write_data = m == 2 && !context_write
++                      ? {36'd0, epoch_write_high, read_data[2][CTX_TOKEN_EPOCH_LSB - 512 - 1:0]}
++                      : context_row[256*m +: 256];
++
+     sram_64x256 u_sram (
+       .clk(clk),
 -      .enable(context_write | (|read_grant)),
 -      .write(context_write),
 -      .address(context_write ? context_slot : grant_slot),
 -      .write_data(context_row[256*m +: 256]),
--      .read_data(read_data[m])
--    );
-+    if (m == 2) begin : g_token
-+      sram_64x256 u_sram (
-+        .clk(clk),
-+        .enable(context_write | epoch_read | epoch_take | (|read_grant)),
-+        .write(context_write | epoch_take),
-+        .address(context_write ? context_slot : (epoch_read | epoch_take ? token_job_slot : grant_slot)),
-+        .write_data(context_write ? context_row[256*m +: 256]
-+                                  : {36'd0, epoch_write_high, read_data[2][CTX_TOKEN_EPOCH_LSB - 512 - 1:0]}),
-+        .read_data(read_data[m])
-+      );
-+    end else begin : g_other
-+      sram_64x256 u_sram (
-+        .clk(clk),
-+        .enable(context_write | (|read_grant)),
-+        .write(context_write),
-+        .address(context_write ? context_slot : grant_slot),
-+        .write_data(context_row[256*m +: 256]),
-+        .read_data(read_data[m])
-+      );
-+    end
++      .enable(context_write | epoch_access | (|read_grant)),
++      .write(context_write | (m == 2 && epoch_take)),
++      .address(context_write ? context_slot : (epoch_access ? token_job_slot : grant_slot)),
++      .write_data(write_data),
+       .read_data(read_data[m])
+     );
    end
- 
-   assign row_data = read_data;
-diff -ru a/rtl/rate_limiter.sv c/rtl/rate_limiter.sv
---- a/rtl/rate_limiter.sv	2026-12-27 23:19:13.099443426 +0000
-+++ c/rtl/rate_limiter.sv	2026-12-27 23:29:00.422020802 +0000
+--- a/rtl/rate_limiter.sv
++++ b/rtl/rate_limiter.sv
 @@ -17,6 +17,7 @@
    input  logic [1:0] decide_pn_length,
    input  logic [2:0] decide_token_code,
@@ -132,9 +122,8 @@ diff -ru a/rtl/rate_limiter.sv c/rtl/rate_limiter.sv
  
    // filter probe
    assign probe = stage == STAGE_READ && !early_drop && token_valid && in_window;
-diff -ru a/rtl/tilcara.sv c/rtl/tilcara.sv
---- a/rtl/tilcara.sv	2026-12-27 23:19:13.109359655 +0000
-+++ c/rtl/tilcara.sv	2026-12-27 23:29:00.422277753 +0000
+--- a/rtl/tilcara.sv
++++ b/rtl/tilcara.sv
 @@ -143,6 +143,11 @@
    logic free_push;
    logic [SLOT_BITS-1:0] free_push_slot;
@@ -202,9 +191,8 @@ diff -ru a/rtl/tilcara.sv c/rtl/tilcara.sv
      .decide_tag(decide_tag),
      .decided_valid(decided_valid),
      .decided_verdict(decided_verdict),
-diff -ru a/rtl/tilcara_pkg.sv c/rtl/tilcara_pkg.sv
---- a/rtl/tilcara_pkg.sv	2026-12-27 23:19:13.119267740 +0000
-+++ c/rtl/tilcara_pkg.sv	2026-12-27 23:29:00.420773285 +0000
+--- a/rtl/tilcara_pkg.sv
++++ b/rtl/tilcara_pkg.sv
 @@ -27,6 +27,7 @@
    localparam int CTX_BUCKET_LSB = 424;   // 11 bits
    localparam int CTX_TOKEN_LSB = 512;    // 192 bits, token byte 0 at bits 703:696
@@ -221,9 +209,8 @@ diff -ru a/rtl/tilcara_pkg.sv c/rtl/tilcara_pkg.sv
 +  localparam logic [31:0] ID_VALUE = {16'h5149, 8'h05, 4'h0, 4'(ENGINES)};
  
  endpackage
-diff -ru a/rtl/token_check.sv c/rtl/token_check.sv
---- a/rtl/token_check.sv	2026-12-27 23:19:13.094035699 +0000
-+++ c/rtl/token_check.sv	2026-12-27 23:32:25.274601018 +0000
+--- a/rtl/token_check.sv
++++ b/rtl/token_check.sv
 @@ -6,6 +6,8 @@
  // stays on the inputs until the result is given, so the message is never
  // copied. A key install expands the key into the store, encrypts the zero
@@ -311,9 +298,8 @@ diff -ru a/rtl/token_check.sv c/rtl/token_check.sv
          token_slot <= token_job_slot;
          token_code <= result_code;
        end
-diff -ru a/rtl/verdict_queue.sv c/rtl/verdict_queue.sv
---- a/rtl/verdict_queue.sv	2026-12-27 23:19:13.094113845 +0000
-+++ c/rtl/verdict_queue.sv	2026-12-27 23:29:00.421776294 +0000
+--- a/rtl/verdict_queue.sv
++++ b/rtl/verdict_queue.sv
 @@ -38,6 +38,7 @@
    output logic [1:0] decide_pn_length,
    output logic [2:0] decide_token_code,
