@@ -6,7 +6,7 @@ Tilcara-QIV is one flat hardened block. The chip carries twelve copies between t
 Revisions
 ---------
 
-Seven revisions are handed off. B0 and C0 are made from A0's routed database by timing ECO rounds alone, with the same RTL and outline, and are timed at shorter core periods. D0 is C0 with two more ``STATUS`` bits (interface document, section Register port), made from C0's routed database by a functional ECO, with C0's outline, pins, macros, power grid and clock, and the same 1.0 ns period. E0 is D0 with spare cells and a revision field that a metal change can set (specification, section E0 revision), made from D0's routed database with D0's function, outline, pins, macros, grid and clock tree. E1 is E0 with ``STATUS`` bit 6 for held verdicts and revision 0x03 (specification, section E1 revision), made from E0's routed database by a change of metal and vias alone, which uses nine of E0's spares. F0 is E1 with revision 0x04 and a clock tree that meets a 60 ps clock-path transition limit at SS (specification, section F0 revision), made from E1's routed database by a clock-tree ECO that adds 26 tree buffers in fill sites. The register port and scan shift run at 10 ns in all seven.
+Eight revisions are handed off. B0 and C0 are made from A0's routed database by timing ECO rounds alone, with the same RTL and outline, and are timed at shorter core periods. D0 is C0 with two more ``STATUS`` bits (interface document, section Register port), made from C0's routed database by a functional ECO, with C0's outline, pins, macros, power grid and clock, and the same 1.0 ns period. E0 is D0 with spare cells and a revision field that a metal change can set (specification, section E0 revision), made from D0's routed database with D0's function, outline, pins, macros, grid and clock tree. E1 is E0 with ``STATUS`` bit 6 for held verdicts and revision 0x03 (specification, section E1 revision), made from E0's routed database by a change of metal and vias alone, which uses nine of E0's spares. F0 is E1 with revision 0x04 and a clock tree that meets a 60 ps clock-path transition limit at SS (specification, section F0 revision), made from E1's routed database by a clock-tree ECO that adds 26 tree buffers in fill sites. G0 is F0 with the replay window judged on each token's own epoch and revision 0x05 (specification, section G0 revision), made by a new layout of the patched RTL with A0's outline, pins, macros and grid, F0's constraints and a new clock tree. G0 has no spare cells and no metal revision field. The register port and scan shift run at 10 ns in all eight.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +51,11 @@ Seven revisions are handed off. B0 and C0 are made from A0's routed database by 
      - 1.0 ns
      - a clock-tree ECO on E1's routed database (26 tree buffers added, 21 cells swapped to SLVT, the field moved to 0x04, ``runs/f0_eco.rst``)
      - ``build/f0/views/``, ``make views-f0``
+   * - G0
+     - 1 GHz
+     - 1.0 ns
+     - a new layout of the patched RTL, taken to 1.0 ns by C0's round and F0's tree steps (``runs/g0_eco.rst``)
+     - ``build/g0/views/``, ``make views-g0``
 
 Hand-off views
 --------------
@@ -119,7 +124,7 @@ Clocks and port budgets
      - scan shift
      - insertion delay at SS, TT and FF
    * - ``clk``
-     - 1.25 ns (A0), 1.2 ns (B0), 1.0 ns (C0 to F0)
+     - 1.25 ns (A0), 1.2 ns (B0), 1.0 ns (C0 to G0)
      - 10 ns
      - 324 ps, 238 ps and 189 ps, the mean arrival at the registers (sign-off run ``signoff3``; the trees of B0 to E1 are A0's; C0's swaps touched no clock cell, D0 adds two sinks to one leaf, E0's spare flops are no sinks, and E1 adds one sink to one leaf); on F0 359 ps, 264 ps and 211 ps, about one and a half buffer stages more (``runs/f0_eco.rst``)
    * - ``reg_clk``
@@ -127,7 +132,7 @@ Clocks and port budgets
      - 10 ns
      - 93 ps, 66 ps and 50 ps (``signoff3``)
 
-The two clocks are asynchronous to each other. Every crossing is synchronized inside the block. The block's SDC adds 30 ps of setup and 8 ps of hold uncertainty and 5% of on-chip variation, and puts a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load on every port. F0's SDC also bounds every clock-path transition at 60 ps at every corner. That limit covers the block's own tree from its clock ports' first cells on, and it assumes the transition that a ``BUFx2_ASAP7_75t_L`` gives at each clock port, which left those cells at 48.7 ps at SS on F0 (``clkbuf_0_reg_clk/A``; ``clkbuf_0_clk/A`` 43.9 ps). The chip must drive ``clk`` and ``reg_clk`` at least that fast at the block's pins, and a slower edge there must be timed with the block's views before it is accepted.
+The two clocks are asynchronous to each other. Every crossing is synchronized inside the block. The block's SDC adds 30 ps of setup and 8 ps of hold uncertainty and 5% of on-chip variation, and puts a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load on every port. F0's and G0's SDC also bound every clock-path transition at 60 ps at every corner. That limit covers the block's own tree from its clock ports' first cells on, and it assumes the transition that a ``BUFx2_ASAP7_75t_L`` gives at each clock port, which left those cells at 48.7 ps at SS on F0 (``clkbuf_0_reg_clk/A``; ``clkbuf_0_clk/A`` 43.9 ps). The chip must drive ``clk`` and ``reg_clk`` at least that fast at the block's pins, and a slower edge there must be timed with the block's views before it is accepted.
 
 A port budget is the share of the mode's period that the block leaves to the chip. An input's driver and wire may take that much, and so may an output's wire with the receiving register's setup. Shares count from the mean clock arrival at the block's registers, so the chip must clock its neighbouring registers at that arrival. The minimum delay is 0 everywhere.
 
@@ -207,7 +212,9 @@ Software
 
 After a core reset (``STATUS`` bit 0 reads 1), software sets ``TIME``, ``LIFETIME`` and both credits, installs fresh keys in slots 0 and 1, gives them to the egress, writes ``COMMAND`` once to advance to epoch 1, waits for ``STATUS`` bit 2 to clear, and then clears bit 0. The advance matters: packets decided before the credits were written refill their buckets with zero credits for epoch 0, and the advance makes every bucket refill again with the configured credits. Until the sequence ends, tokens are dropped with ``KEY`` and tokenless packets may be dropped with ``RATE``. The keys must be new ones, never keys used before the reset: the filter is empty after the reset, so a token minted before it under a re-installed key would be forwarded again as new.
 
-For every later advance from epoch ``E``, software first installs a fresh key of epoch ``E + 1`` in slot ``(E + 1) mod 16``, gives it to the egress, and writes ``COMMAND`` only while ``STATUS`` bit 2 is low. After the advance, the retired slot ``(E - 1) mod 16`` gets no new use until its next epoch, when it receives a fresh key; reusing a key of sixteen epochs before would let an old token be forwarded as new. Software installs a key only while ``STATUS`` bit 3 is low, and only into a slot that is invalid or belongs to no live epoch, and must not write ``KEY_DATA0`` to ``3`` while an install is busy.
+For every later advance from epoch ``E``, software first installs a fresh key of epoch ``E + 1`` in slot ``(E + 1) mod 16``, gives it to the egress, and writes ``COMMAND`` only while ``STATUS`` bit 2 is low. After the advance, the retired slot ``(E - 1) mod 16`` gets no new use until its next epoch, when it receives a fresh key; reusing a key of sixteen epochs before would let an old token be forwarded as new.
+
+On A0 to F0 the decision judges a token by its key slot alone, against the low four bits of the live epoch, so a token whose token check and decision straddle the advance into its slot's next epoch, sixteen epochs on, is forwarded as new even when it was forwarded before. Three inputs reach this: the egress holds the verdict port while sixteen advances complete, a ``LIFETIME`` of several epochs lets a token pass its check under a key sixteen epochs old just before its slot is re-keyed and becomes current, and an HKDF backlog delays a decision across sixteen short epochs. Software that drives these revisions must therefore install a new key into the retired slot right after each advance and let fewer than 14 advances complete while an Initial is in the block (rules 7 and 9 of the protocol models' document). G0 judges the window on the epoch of the key under which the token's tag passed and needs neither rule. Software installs a key only while ``STATUS`` bit 3 is low, and only into a slot that is invalid or belongs to no live epoch, and must not write ``KEY_DATA0`` to ``3`` while an install is busy.
 
 On D0 (``ID`` bits 15:8 read 0x02) software can tell whether a ``COMMAND`` or ``KEY_INSTALL`` write was ignored, and need not wait before each write to be sure of it. After the write's ``reg_ack`` it reads ``STATUS``. The bit of a refused write is set one ``clk`` cycle after the write is performed at the latest, long before ``reg_ack`` reaches the master, so that read already shows it. Bit 4 set means that no advance was started: software writes 0x00000010 to ``STATUS``, waits for bits 1 and 2 to clear, and writes ``COMMAND`` again. Bit 5 set means that the slot named by the write keeps its old key and valid bit: software writes 0x00000020 to ``STATUS``, waits for bit 3 to clear, and writes ``KEY_INSTALL`` again, with ``KEY_DATA0`` to ``3`` written again if they have changed. A write that a reset cut may have been performed or not, and a core reset clears both bits, so after a reset software takes ``EPOCH`` and ``KEY_VALID`` as the truth and repeats what they show missing. A driver that also serves A0, B0 or C0 reads ``ID`` first, because there bits 4 and 5 always read 0, and keeps the waits above.
 

@@ -18,7 +18,7 @@ All ports except the register port and ``reg_clk`` are synchronous to ``clk``.
    * - ``clk``
      - in
      - 1
-     - core clock, 800 MHz (A0), 833 MHz (B0) or 1 GHz (C0 to F0)
+     - core clock, 800 MHz (A0), 833 MHz (B0) or 1 GHz (C0 to G0)
    * - ``rst_n``
      - in
      - 1
@@ -301,7 +301,7 @@ The CMAC message is 48 bytes, three full blocks:
    * - 47
      - zero
 
-The destination connection ID is that of the packet that carries the token, which is the source connection ID of our Retry. The key slot of an epoch is the epoch number modulo 16.
+The destination connection ID is that of the packet that carries the token, which is the source connection ID of our Retry. The key slot of an epoch is the epoch number modulo 16. A key installed into slot ``s`` belongs to the first epoch from the install's completion on whose slot is ``s``, and a token belongs to the epoch of the key under which its tag passed.
 
 Prefixes and buckets
 --------------------
@@ -315,7 +315,7 @@ Every packet that reaches the decision stage (all but those dropped for reasons 
 Replay filter and epochs
 ------------------------
 
-The live epoch is a 16-bit number ``E``. Tokens of epoch ``E`` are accepted, and so are tokens of ``E - 1`` while the previous epoch is live. The filter has one bank for each parity of the epoch, and the token's key slot bit 0 selects it. A bank is four tables of 16,384 bits. The token's tag, taken as a 128-bit big-endian number ``T``, gives one bit in each table: table ``i`` (0 to 3) uses row ``T[14i+13:14i+6]`` and bit ``T[14i+5:14i]``. A token is in the filter when all four bits are set. A forwarded new token sets them and counts one insertion for its bank.
+The live epoch is a 16-bit number ``E``. Tokens of epoch ``E`` are accepted, and so are tokens of ``E - 1`` while the previous epoch is live. The decision compares the token's whole epoch with ``E`` and ``E - 1``, so a token of ``E + 1`` that passed its check before an advance is accepted after it. A0 to F0 compare only the token's key slot with the low four bits of ``E``, and a token whose check and decision straddle the advance into its slot's next epoch, sixteen epochs on, is accepted there as current (integration notes, section Software). The filter has one bank for each parity of the epoch, and the token's key slot bit 0 selects it. A bank is four tables of 16,384 bits. The token's tag, taken as a 128-bit big-endian number ``T``, gives one bit in each table: table ``i`` (0 to 3) uses row ``T[14i+13:14i+6]`` and bit ``T[14i+5:14i]``. A token is in the filter when all four bits are set. A forwarded new token sets them and counts one insertion for its bank.
 
 Software advances the epoch by writing ``COMMAND``. The block then retires the previous epoch, so that its tokens get ``EPOCH``, clears that epoch's bank with its insertion count (256 cycles, one more for each insertion into the other bank meanwhile, so at most 384; ``STATUS`` shows it busy), and then makes ``E + 1`` current and ``E`` the live previous epoch. Each step takes effect between two decisions. Retries carry epoch ``E`` until the last step. A write to ``COMMAND`` while an advance or the clear after reset is busy is ignored. On D0 the ignored write also sets ``STATUS`` bit 4, one ``clk`` cycle after the write is performed, so software can tell it from an advance that was started.
 
@@ -340,12 +340,12 @@ The register port is a four-phase handshake synchronous to ``reg_clk``. The mast
      - ``ID``
      - read
      - 0x51490103 on A0 to C0, 0x51490203 on D0 and E0, 0x51490303 on E1, 0x51490403 on F0 (three engines)
-     - bits 15:8 give the revision (0x01, 0x02 on D0 and E0 and 0x03 on E1 and 0x04 on F0, which a metal change can set from E0 on), bits 3:0 the number of HKDF engines
+     - bits 15:8 give the revision (0x01, 0x02 on D0 and E0, 0x03 on E1, 0x04 on F0 and 0x05 on G0, which a metal change can set on E0 to F0), bits 3:0 the number of HKDF engines
    * - 0x01
      - ``STATUS``
      - read, write 1 to clear bits 0, 4, 5 and 6
      - 0x00000003
-     - 0: a core reset has happened (sticky); 1: memories clearing after reset; 2: epoch advance busy; 3: key install busy; 4: a ``COMMAND`` advance was ignored (sticky, D0 and later); 5: a ``KEY_INSTALL`` write was ignored (sticky, D0 and later); 6: a verdict was held at the verdict port (sticky, E1 only)
+     - 0: a core reset has happened (sticky); 1: memories clearing after reset; 2: epoch advance busy; 3: key install busy; 4: a ``COMMAND`` advance was ignored (sticky, D0 and later); 5: a ``KEY_INSTALL`` write was ignored (sticky, D0 and later); 6: a verdict was held at the verdict port (sticky, E1 and later)
    * - 0x02
      - ``EPOCH``
      - read
@@ -418,7 +418,7 @@ Revision D0 adds ``STATUS`` bits 4 and 5, which read 0 on A0, B0 and C0. A drive
 
 Revision E1 adds ``STATUS`` bit 6, which reads 0 on A0 to E0, so a driver uses it only when ``ID`` bits 15:8 read 0x03 or more. The bit is set by every ``clk`` cycle in which ``verdict_valid`` is high and ``verdict_ready`` is low, that is, by every cycle in which the egress holds back an offered verdict, and it reads 1 from the next cycle on. It is sticky in the same way as bits 4 and 5. Writing 1 to it or a core reset clears it, while writing 0 and a register port reset leave it.
 
-Revision F0 has E1's registers and behaviour, and only ``ID`` bits 15:8 differ (0x04). A driver that uses bit 6 when the field reads 0x03 or more uses it on F0 as well.
+Revision F0 has E1's registers and behaviour, and only ``ID`` bits 15:8 differ (0x04). A driver that uses bit 6 when the field reads 0x03 or more uses it on F0 as well. Revision G0 has F0's registers, with ``ID`` bits 15:8 at 0x05, and judges the replay window on each token's own epoch (section Replay filter and epochs).
 
 An access is performed in one ``clk`` cycle, some cycles after ``reg_req`` rises and before ``reg_ack`` rises. A read of ``STATUS`` sees the holds of the cycles before the one in which it is performed. A clear removes those holds and leaves the bit set by a hold in its own cycle or later, so no hold is lost. Seen from the port, a read reflects every hold before ``reg_req`` rose and none after ``reg_ack`` rose, and it can return either value for a hold in between. A clear likewise removes every hold before its ``reg_req`` rose and none after its ``reg_ack`` rose. For example, a driver that writes 0x00000040 to ``STATUS`` and later reads bit 6 as 1 knows that the egress held a verdict after the clear's ``reg_req`` rose.
 

@@ -3,7 +3,7 @@ Tilcara-QIV specification
 
 Tilcara-QIV is the QUIC Initial-packet retry validator of the DDoS scrubbing ASIC. For each long-header Initial it proves that the header is a well-formed, correctly protected Initial, checks our Retry token when the packet carries one, and limits the Retries and repeated tokens that each address prefix receives. It answers with a 64-bit verdict: forward, drop or Retry. A 576-bit bus from the flow meter to the egress scheduler passes through the block in exactly two cycles.
 
-The block is closed in ASAP7 at 800 MHz (revision A0) and taken to 833 MHz (B0) and 1 GHz (C0) by timing ECO on the routed A0 database. Revision D0 adds two status bits to C0 by a functional ECO on C0's routed database, E0 adds to D0 spare cells and a revision field that metal can set, with no change of function, E1 adds a status bit for held verdicts to E0 in metal alone, and F0 gives E1 a clock tree that meets a 60 ps clock-path transition limit at SS. The ports and registers are specified in the interface document, and the units and their signals in the units document. The integration notes list what the neighbours must do.
+The block is closed in ASAP7 at 800 MHz (revision A0) and taken to 833 MHz (B0) and 1 GHz (C0) by timing ECO on the routed A0 database. Revision D0 adds two status bits to C0 by a functional ECO on C0's routed database, E0 adds to D0 spare cells and a revision field that metal can set, with no change of function, E1 adds a status bit for held verdicts to E0 in metal alone, F0 gives E1 a clock tree that meets a 60 ps clock-path transition limit at SS, and G0 mends the replay window of A0 to F0 in a new layout of the patched RTL. The ports and registers are specified in the interface document, and the units and their signals in the units document. The integration notes list what the neighbours must do.
 
 Operation
 ---------
@@ -43,7 +43,7 @@ Decision stage
 
 The decision stage takes one packet at a time. A bucket has two credits, the epoch of its last refill and the epoch of the last Retry issued to it. The credits are refilled once per epoch, on the first access after the epoch has changed, because the refill epoch is kept apart from the Retry stamp. A bucket that kept only the Retry stamp would be refilled on every access by a replay in an epoch in which no Retry was issued, and a replayed token would never run out of credit.
 
-The epoch window is checked in the cycle in which the bank is read, against the live epoch register, so a token of an epoch that was retired after its token check is still refused.
+The epoch window is checked in the cycle in which the bank is read, against the live epoch register, so a token of an epoch that was retired after its token check is still refused. The token's epoch is that of the key under which its tag passed. Each key slot keeps the epoch that its key belongs to, the first epoch from the install on whose low four bits are the slot, and the token check writes the token's epoch into the packet's context row, where the decision stage reads it (G0). A0 to F0 compare only the token's key slot with the low four bits of ``E``, so a token whose check and decision straddle the advance into its slot's next epoch, sixteen epochs on, is taken as current (section G0 revision).
 
 Replay filter capacity
 ----------------------
@@ -421,3 +421,14 @@ F0's constraints (``constraints/tilcara_f0_func.sdc`` and ``tilcara_f0_shift.sdc
 The layout is E1's final database (run ``e1round1``) changed by a clock-tree ECO (``eco/f0/``). Every clock pin over 60 ps at SS is read and grouped by its driving net, nine nets on E1. Each net keeps its driver, and every load gets one more level, a ``BUFx12f`` in a fill site for each group of nearby loads, a third of the way from the driver towards the group. No clock gate is cloned, and the gated roots get the new level below their gate. A repair step then sizes each group's buffers from the tree builder's list, so that the groups' arrivals at their registers match, and swaps a few data cells to SLVT for the 5 ps setup aim. Only the changed nets are routed, with every other net held, and no E1 cell moves. The revision field moves by three tie connections (bits 8 and 9 to their ``TIELO``, bit 10 to its ``TIEHI``). The design review keeps findings F0-1 to F0-6, and the figures are in ``runs/f0_eco.rst``.
 
 F0 is signed off at 1.0 ns with F0's constraints and ``[frozen]`` against E1's final DEF keeping logic (the three ``ID`` read bits excepted), placement, pins, pin order, outline and the M8 and M9 wires. The base layers and the clock tree change by design. The project's clock-slew check reads the limit from F0's constraints and judges every clock pin at SS, TT and FF in both modes.
+
+G0 revision
+-----------
+
+Revision G0 is F0's function with the replay window judged on each token's whole epoch, and ``ID`` bits 15:8 at 0x05, so ``ID`` reads 0x51490503. A0 to F0 decide the window from the token's key slot and the low four bits of the live epoch. Nothing carries a token's full epoch from its token check to its decision, and the lifetime is checked only at the token check. When the two straddle the advance into the slot's next epoch, sixteen epochs on, a token that is sixteen epochs old is judged current, and its bank was cleared at that advance, so a token that was forwarded as new is forwarded as new again. Every input that the interface allows can reach this: an egress that holds the verdict port through sixteen advances, a ``LIFETIME`` of many epochs with a slot re-keyed late as the integration notes allow, or an HKDF backlog behind short epochs. The protocol models' counterexamples 4 and 5 show the first two.
+
+G0 keeps for each key slot the high twelve bits of the epoch that its key belongs to, taken when the install completes. The token check reports the epoch of the key under which it ran by writing it into the packet's context row (bits 731:720, free until now), and the verdict queue reads it with the row at the decision. The decision stage compares it in full with ``E``, and with ``E - 1`` while the previous epoch is live. The context macros have no write mask, so the token check's report reads the token's macro row and writes it back in the next cycle with the epoch beside it. A parser write in that cycle wins, and the row is read again. Each report thus takes two cycles of the context store's port, which leaves the workload at 220.66 cycles per Initial. A table of the 64 contexts' epochs in flops was tried first. It added about 3,000 cells to the verdict queue, and the global routes overflowed on about 1,300 gcell edges at A0's outline.
+
+The RTL, model and testbench patches are ``eco/g0/rtl.patch``, ``model.patch`` and ``tb.patch``, applied after D0's, E1's and F0's by ``make g0-src``. The testbench's ``advance`` run goes on, after a core reset each, with the three inputs of the fault (``epoch_stall``, ``epoch_lifetime`` and ``epoch_backlog``) and with a token of epoch 1,031, and each of those runs also stands alone. On F0's RTL each fails with the copy forwarded as new (``make g0-bench-unmended``). The ``memories`` run expected a token of epoch 0 to be new again in epoch 16 under its old key, and now expects ``EPOCH`` there.
+
+G0 is a new layout of the patched RTL, made by the flow of A0 in a folder of its own (``eco/g0.mk``). It keeps A0's outline, macros and power grid. Its tree has no wire longer than 100 um between two of its cells, and its global routes end about 710 gcell edges over the derated capacity, inside the range that A0's trials gave, and route clean. C0's timing round then takes it to 1.0 ns with SLVT swaps, and F0's clock-tree steps add tree buffers until every clock pin meets F0's 60 ps limit at SS, TT and FF. G0 is signed off at 1.0 ns with F0's constraints. It has no spare clusters and no metal revision field, since E0's field is built on nets that D0's patch made by hand, so ``ID`` bits 15:8 are set in the RTL. The figures are in ``runs/g0_eco.rst``.
