@@ -464,9 +464,10 @@ def check_chains(checks, design, settings, masters, spread=1):
                 return inst, pin
         return None
 
+    # Repair may take a clock inverter (CKINVDC) as a rebuffer on a data net.
     def passes(inst):
         master = components[inst]["master"]
-        return master.startswith("BUF") or master.startswith("INV") or master.startswith("HB")
+        return master.startswith(("BUF", "INV", "HB", "CKINVDC"))
 
     def clock_root(net):
         for _ in range(64):
