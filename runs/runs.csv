@@ -52,3 +52,18 @@ f0round1,2026-12-27,aa608eb,eco,1.00,-0.0023,-0.0029,0.0027,,0,,"F0 on the datab
 f0round2,2026-12-27,aa608eb,eco,1.00,0.0051,0,0.0030,,0,28803.2,"repair on f0round1: 15 new buffers resized to balance their groups (arms +32.7 to +38.0 ps at SS), 21 cells swapped to SLVT, no hold buffer; 23 nets routed again held; worst clock pin 56.5 ps at SS, 0 over 60 at SS, TT and FF in both modes; clk spread 23.1 to 37.8 ps at SS; final DEF md5 180a11b2"
 signoff9-f0-trial,2026-12-27,6706382,sign-off,1.00,0.0082,0.000,0.0027,,0,,"f0trial4's layout: SIGNOFF FAIL, 26 checks pass; frozen failed on its except list (tie cells instead of the three ID read bits) and power and ir on the workload setting, both configuration faults"
 signoff9-f0,2026-12-27,aa608eb,sign-off,1.00,0.0100,0.000,0.0028,,0,28803.2,"F0 with --record: SIGNOFF PASS, 29 checks pass; frozen against E1 keeping logic (ID bits 8 to 10 excepted), placement, pins, pin order, outline, M8 and M9 passes with 29 cells added, 3 removed (tie cells), 21 resized (SLVT swaps), 0 moved, 38 nets routed again; clock latency 354.2 ps, skew 35.3 ps, port skew 11.8 ps; power 144.30 mW; IR 1.22% (VSS)"
+g0table,2026-12-28,5640bcd,route,1.20,,,,603 edges (limit 320),,,"G0's first RTL patch (epochs of the 64 contexts in a table of flops, uncommitted) through A0's flow in build/g0/flow with the outline grown by the flow to 336.5 x 169.3 um; u_verdict 6,847 cells against F0's 3,874; stopped at global routing"
+g0table-d60,2026-12-28,5640bcd,route,1.20,,,,"1,444 edges",,,"as g0table at A0's outline, placement density 0.60; stopped at global routing"
+g0table-d65,2026-12-28,5640bcd,route,1.20,,,,"1,423 edges",,,"as g0table at A0's outline, placement density 0.65 (the flow's)"
+g0table-d70,2026-12-28,5640bcd,route,1.20,,,,"1,281 edges",,,"as g0table at A0's outline, placement density 0.70"
+g0nofix,2026-12-28,5640bcd,route,1.20,,,,696 edges,,,"F0's RTL (D0, E1 and F0 patches, no G0 change) through A0's flow at A0's outline, for comparison with A0's 306"
+g0row,2026-12-28,5640bcd,eco,1.00,0.0050,0,0.0081,777 edges,0,,"epoch in the context row (second RTL patch, uncommitted), A0's tree options; flow with overflow limit 900, routed clean; C0's round: 759 SLVT swaps; worst clock pin 98.1 ps at SS (28 pins over 60); F0's tree steps on it left 83.3 ps (5 pins over)"
+g0lr40,2026-12-28,5640bcd,route,1.20,,,,"1,143 edges",,,"as g0row with the tree's slew aim scaled to 40 ps (-load_ratio 0.4)"
+g0ms45,2026-12-28,5640bcd,route,1.20,,,,"1,611 edges",,,"as g0row with -max_slew 45"
+g0ndr,2026-12-28,5640bcd,eco,1.00,0.0050,0,0.0081,777 edges,0,,"as g0row with -apply_ndr full: the same DEF byte for byte"
+g0w70,2026-12-28,5640bcd,route,1.20,,,,"1,111 edges",,,"as g0row with the tree's longest wire 70 um"
+g0w100,2026-12-28,5640bcd,eco,1.00,0.0050,0,0.0081,712 edges,0,,"as g0row with the tree's longest wire 100 um; C0's round: setup +5.0 ps, hold +8.1 ps; worst clock pin 83.9 ps at SS (18 pins over 60, 4 nets); F0's tree steps then brought it to 55.4 ps once its repair could move and size cells"
+g0balanced,2026-12-28,d92bb84,eco,1.00,0.0049,0,0.0022,712 edges,0,,"make g0 with F0's balance step: 9 tree buffers, 2 resized to balance, 37 SLVT swaps, 11 hold buffers, 45 nets routed held, 0 markers; worst clock pin 55.4 ps at SS; the clock-tree check fails on header port skew 31.8 ps at SS (bar 30); DEF MD5 48890526"
+signoff10-g0-trial,2026-12-28,d92bb84,sign-off,1.00,0.0101,0.000,0.0014,,0,,"g0balanced's layout: SIGNOFF PASS, 28 checks pass; power 144.66 mW; not kept, since the project's clock-tree check fails on it"
+g0final,2026-12-28,c4ff0b8,eco,1.00,0.0050,0,0.0024,712 edges,0,,"make g0 without the balance step: 652 SLVT swaps in C0's round, 9 tree buffers on 4 nets, 35 more SLVT swaps, 7 hold buffers, 1 cell sized and 7 moved by hold repair, 33 nets routed held, 0 router markers; worst clock pin 55.4 ps at SS; header port skew 21.0 ps; DEF MD5 baa0c5cc, equal in two build folders"
+signoff11-g0,2026-12-28,c4ff0b8,sign-off,1.00,0.0105,0.000,0.0022,712 edges,0,,"g0final with --record: SIGNOFF PASS, 28 checks pass (frozen, antenna, rebuilt, levels, faults not applicable); setup +10.5/+144.1/+211.0 ps, hold +22.5/+11.4/+2.2 ps at SS/TT/FF; latency 339.1 ps, skew 37.9 ps, port skew 12.6 ps; 144.66 mW; IR 1.22%"

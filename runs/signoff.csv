@@ -112,3 +112,19 @@ tilcara_f0,setup_slack_ns,0.010003
 tilcara_f0,synth_cells,51148
 tilcara_f0,timed_endpoints,50612
 tilcara_f0,wire_length_um,852272
+tilcara_g0,bench_cycles_per_initial,220.66
+tilcara_g0,bench_engines,3
+tilcara_g0,cell_area_um2,10581
+tilcara_g0,core_area_um2,54608.5
+tilcara_g0,die_area_um2,55683.9
+tilcara_g0,engine_cycles_per_initial,661.98
+tilcara_g0,excepted_endpoints,4228
+tilcara_g0,exceptions,8
+tilcara_g0,hold_slack_ns,0.002199
+tilcara_g0,max_delays_ns,11
+tilcara_g0,period_ns,1
+tilcara_g0,power_mw,144.663
+tilcara_g0,setup_slack_ns,0.010527
+tilcara_g0,synth_cells,52034
+tilcara_g0,timed_endpoints,51498
+tilcara_g0,wire_length_um,889827
