@@ -43,7 +43,7 @@ Decision stage
 
 The decision stage takes one packet at a time. A bucket has two credits, the epoch of its last refill and the epoch of the last Retry issued to it. The credits are refilled once per epoch, on the first access after the epoch has changed, because the refill epoch is kept apart from the Retry stamp. A bucket that kept only the Retry stamp would be refilled on every access by a replay in an epoch in which no Retry was issued, and a replayed token would never run out of credit.
 
-The epoch window is checked in the cycle in which the bank is read, against the live epoch register, so a token of an epoch that was retired after its token check is still refused. The token's epoch is that of the key under which its tag passed. Each key slot keeps the epoch that its key belongs to, the first epoch from the install on whose low four bits are the slot, and the token check writes the token's epoch into the packet's context row, where the decision stage reads it (G0). A0 to F0 compare only the token's key slot with the low four bits of ``E``, so a token whose check and decision straddle the advance into its slot's next epoch, sixteen epochs on, is taken as current (section G0 revision).
+The epoch window is checked in the cycle in which the bank is read, against the live epoch register, so a token of an epoch that was retired after its token check is still refused. The token's epoch is that of the key under which its tag passed. Each key slot keeps the epoch that its key belongs to, the first epoch from the install's completion on whose low four bits are the slot, and the token check writes the token's epoch into the packet's context row, where the decision stage reads it (G0). A0 to F0 compare only the token's key slot with the low four bits of ``E``, so a token whose check and decision straddle the advance into its slot's next epoch, sixteen epochs on, is taken as current (section G0 revision).
 
 Replay filter capacity
 ----------------------
