@@ -67,3 +67,4 @@ g0balanced,2026-12-28,d92bb84,eco,1.00,0.0049,0,0.0022,712 edges,0,,"make g0 wit
 signoff10-g0-trial,2026-12-28,d92bb84,sign-off,1.00,0.0101,0.000,0.0014,,0,,"g0balanced's layout: SIGNOFF PASS, 28 checks pass; power 144.66 mW; not kept, since the project's clock-tree check fails on it"
 g0final,2026-12-28,c4ff0b8,eco,1.00,0.0050,0,0.0024,712 edges,0,,"make g0 without the balance step: 652 SLVT swaps in C0's round, 9 tree buffers on 4 nets, 35 more SLVT swaps, 7 hold buffers, 1 cell sized and 7 moved by hold repair, 33 nets routed held, 0 router markers; worst clock pin 55.4 ps at SS; header port skew 21.0 ps; DEF MD5 baa0c5cc, equal in two build folders"
 signoff11-g0,2026-12-28,c4ff0b8,sign-off,1.00,0.0105,0.000,0.0022,712 edges,0,,"g0final with --record: SIGNOFF PASS, 28 checks pass (frozen, antenna, rebuilt, levels, faults not applicable); setup +10.5/+144.1/+211.0 ps, hold +22.5/+11.4/+2.2 ps at SS/TT/FF; latency 339.1 ps, skew 37.9 ps, port skew 12.6 ps; 144.66 mW; IR 1.22%"
+b0-frozen-retry,2026-12-28,4f1022e,sign-off,1.20,,,,,,,"signoff run signoff/tilcara_b0.toml --only frozen on make b0's layout (DEF MD5 e1218f8b, equal to A0's): signoff 1.6d still stops with 'frozen.start is the final layout itself', so the tool: rows tilcara_b0:frozen and tilcara_b0:goals:touched_cells_pct stay"
