@@ -176,7 +176,7 @@ $(G0_EQ)/final.pass: $(G0_EQ)/in/synth.v $(G0_EQ)/in/placed.v $(EQ_TEMPLATES)
 # G0's own checks. G0 keeps A0's outline, macros and power grid.
 .PHONY: check-floorplan-g0 check-vt-share-g0 check-utilization-g0 check-chains-g0 check-clock-tree-g0 \
 	check-clock-slew-g0 reset-xcheck-g0 scan-shift-g0
-check-floorplan-g0: $(G0_FINAL)/tilcara.def
+check-floorplan-g0: $(G0_FINAL)/tilcara.def $(C0_A0)/final/tilcara.def
 	python3 signoff/scripts/floorplan_match.py $(C0_A0)/final/tilcara.def $(G0_FINAL)/tilcara.def
 
 check-vt-share-g0: $(G0_FINAL)/tilcara.def
