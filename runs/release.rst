@@ -1,6 +1,57 @@
 Release runs
 ============
 
+Release 1.6 (commit 63fe214)
+-----------------------------
+
+Release 1.6 adds revisions F0 and G0, both at 1 GHz. F0 is E1 with ``ID`` revision 0x04 and a clock tree that meets the 60 ps clock-path transition limit of its own constraints, made from E1's routed database by a clock-tree ECO (``eco/f0/``, ``runs/f0_eco.rst``, ``runs/f0_function.rst``). G0 is F0's function with the replay window judged on each token's whole epoch and ``ID`` 0x51490503, in a new layout of its patched RTL (``eco/g0/``, ``eco/g0.mk``, ``runs/g0_eco.rst``, ``runs/g0_function.rst``). A0 to E1 are unchanged.
+
+Release 1.6 was not run as one plain ``make signoff``. That target signs off all eight revisions one after another, about seven hours in all, which did not fit into the working session. The same commands ran as steps instead, from a clean checkout of commit 63fe214 in a folder of its own with an empty build folder (runs ``release-1.6-*``):
+
+#. ``make g0 views-g0`` (15 minutes), then the remaining prerequisites of ``make signoff``: ``make full b0 views-b0 c0-plan c0 views-c0 d0-synth d0 views-d0 e0 views-e0 e1-synth e1 views-e1 f0-synth f0 views-f0 g0 views-g0 reset-xcheck scan-shift reset-xcheck-final scan-shift-final`` (exit 0, 21 minutes).
+#. The 75 own checks that ``make signoff`` runs (its ``OWN_CHECKS``, in its order, one at a time), beside the sign-off runs: 101 minutes of check time.
+#. ``signoff run --release`` on G0, F0, E1, A0, C0 and D0, one at a time, with ``make signoff``'s ``-j 8`` and output folders.
+
+The final DEFs were byte for byte those of runs ``route21`` (A0, md5 ``e1218f8b``, and B0), ``c0round1`` (C0, ``f56a85b9``), ``d0round1`` (D0, ``6f8bb8c4``), ``e0round1`` (E0, ``4fb1e8c8``), ``e1round1`` (E1, ``d118c463``), ``f0round2`` (F0, ``180a11b2``, the layout of ``signoff9-f0``) and ``g0final`` (G0, ``baa0c5cc``, the layout of ``signoff11-g0``).
+
+Of the 75 own checks, 69 passed and the six clock-slew checks of A0 to E1 (``check-clock-slew-a0`` to ``-e1``) failed on the listed miss, the same 13 clock tree buffer inputs over 60 ps at TT (67.1 ps) as in release 1.5. In a plain ``make signoff`` those six give exit 2. The equivalence proofs of every round passed, and their failing copies (E0's moved bit, E1's ``set`` left off, F0's field at 0x03) failed as they must. F0's and G0's clock-slew checks passed in both modes (F0 worst 56.5 ps at SS, G0 55.5 ps), and F0's copy with the limit below its worst pin failed as it must. G0's runs of the fault on F0's RTL failed as they must, and the reset and scan scripts on every netlist of the eight revisions, utilization, Vt share, chains, clock tree, the floorplan comparisons and the model check of all eight revisions at SS and FF passed.
+
+The sign-off of B0 and E0 was not run again. Of the files that the sign-off of A0 to E1 reads, only ``signoff/pending`` changed from release 1.5 to this commit (``git diff c8a8bc8 63fe214``: its ``clock_slew`` row added and G0 named in ``route_overflow``). Their sign-off configurations, the limits and sources that these include, A0's constraints, ``design.json`` and D0's and E1's, the RTL, testbench, model and macro models, and D0's and E1's patches are unchanged. The flow files that changed (``flow/settings.tcl``, ``flow/floorplan.tcl``, ``flow/views.tcl``) left A0 to E1's DEFs byte for byte those that release 1.5 signed off (above), and sign-off reads no views. The installed command is the same (signoff 1.6d). B0's and E0's verdicts are therefore taken from ``release-1.5``: B0 SIGNOFF OPEN on its two ``tool:`` rows alone (28 checks pass), E0 SIGNOFF PASS (30 checks). A0, C0, D0 and E1, run again, gave release 1.5's figures to the digits shown.
+
+.. list-table:: Verdicts of ``release-1.6``
+   :header-rows: 1
+
+   * - revision
+     - verdict
+     - figures
+   * - G0, ``signoff/tilcara_g0.toml --release`` (run ``release-1.6-g0``, 38 minutes)
+     - SIGNOFF PASS, 29 checks pass, ``lock`` and ``record`` against ``signoff11-g0`` among them
+     - setup +10.5 / +144.1 / +211.0 ps and hold +22.5 / +11.4 / +2.2 ps at SS / TT / FF at 1.0 ns, latency 339.1 ps, skew 37.9 ps, port skew 12.6 ps, 144.66 mW, IR drop 1.22%
+   * - F0, ``signoff/tilcara_f0.toml --release`` (run ``release-1.6-f0``, 37 minutes)
+     - SIGNOFF PASS, 30 checks pass, ``lock``, ``frozen`` against E1 and ``record`` against ``signoff9-f0`` among them
+     - setup +10.0 / +143.9 / +218.8 ps and hold +12.8 / +7.2 / +2.8 ps at SS / TT / FF at 1.0 ns, latency 354.2 ps, skew 35.3 ps, port skew 11.8 ps, 144.30 mW, IR drop 1.22%
+   * - E1, ``signoff/tilcara_e1.toml --release`` (run ``release-1.6-e1``, 36 minutes)
+     - SIGNOFF PASS, 30 checks pass, ``lock``, ``frozen`` against E0 and ``record`` against ``signoff8-e1`` among them
+     - setup +9.6 / +149.0 / +224.4 ps and hold +20.2 / +14.0 / +9.2 ps at SS / TT / FF at 1.0 ns, latency 324.5 ps, skew 21.9 ps, port skew 12.7 ps, 144.23 mW, IR drop 1.22%
+   * - A0, ``signoff/tilcara.toml --release`` (run ``release-1.6-a0``, 32 minutes)
+     - SIGNOFF PASS, 29 checks pass, ``lock`` and ``record`` among them
+     - setup +139.3 ps at 1.25 ns (SS), hold +9.0 ps (FF), 129.16 mW, IR drop 1.11%
+   * - C0, ``signoff/tilcara_c0.toml --release`` (run ``release-1.6-c0``, 40 minutes)
+     - SIGNOFF PASS, 30 checks pass, ``lock``, ``frozen`` and ``record`` among them
+     - setup +10.5 ps at 1.0 ns (SS), hold +9.2 ps (FF), 144.22 mW, IR drop 1.22%
+   * - D0, ``signoff/tilcara_d0.toml --release`` (run ``release-1.6-d0``, 42 minutes)
+     - SIGNOFF PASS, 30 checks pass, ``lock``, ``frozen`` against C0 and ``record`` among them
+     - setup +10.5 ps at 1.0 ns (SS), hold +9.2 ps (FF), 144.23 mW, IR drop 1.22%
+   * - B0 and E0
+     - not run again; release 1.5's verdicts stand (above)
+     - as in ``release-1.5``
+
+G0's and F0's figures equal those of ``signoff11-g0`` and ``signoff9-f0``, and A0's, C0's, D0's and E1's those of ``release-1.5``, to the digits shown.
+
+Two things went wrong on the way and are recorded here. The first G0 sign-off ran in a checkout with no locked limits beside it, so ``lock`` had nothing to compare (not applicable, 28 checks passed); that run is not counted, and G0's run above was made again after the checkout was moved. Before the build of A0, ``make check-floorplan-g0`` alone stopped on A0's missing DEF: the target did not name it as a prerequisite. In ``make signoff`` A0 is built first, and the check passed in step 2. Commit 92a849e adds the prerequisite.
+
+The same commit passed CI in a fresh clone with an empty home folder (``.ci/run``: 11 passed, 0 failed, 18 minutes). Later commits add only this record, the README's lines on it and that prerequisite.
+
 Release 1.5 (commit c8a8bc8)
 -----------------------------
 

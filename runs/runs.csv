@@ -68,3 +68,10 @@ signoff10-g0-trial,2026-12-28,d92bb84,sign-off,1.00,0.0101,0.000,0.0014,,0,,"g0b
 g0final,2026-12-28,c4ff0b8,eco,1.00,0.0050,0,0.0024,712 edges,0,,"make g0 without the balance step: 652 SLVT swaps in C0's round, 9 tree buffers on 4 nets, 35 more SLVT swaps, 7 hold buffers, 1 cell sized and 7 moved by hold repair, 33 nets routed held, 0 router markers; worst clock pin 55.4 ps at SS; header port skew 21.0 ps; DEF MD5 baa0c5cc, equal in two build folders"
 signoff11-g0,2026-12-28,c4ff0b8,sign-off,1.00,0.0105,0.000,0.0022,712 edges,0,,"g0final with --record: SIGNOFF PASS, 28 checks pass (frozen, antenna, rebuilt, levels, faults not applicable); setup +10.5/+144.1/+211.0 ps, hold +22.5/+11.4/+2.2 ps at SS/TT/FF; latency 339.1 ps, skew 37.9 ps, port skew 12.6 ps; 144.66 mW; IR 1.22%"
 b0-frozen-retry,2026-12-28,4f1022e,sign-off,1.20,,,,,,,"signoff run signoff/tilcara_b0.toml --only frozen on make b0's layout (DEF MD5 e1218f8b, equal to A0's): signoff 1.6d still stops with 'frozen.start is the final layout itself', so the tool: rows tilcara_b0:frozen and tilcara_b0:goals:touched_cells_pct stay"
+release-1.6-g0-nolock,2026-12-28,63fe214,sign-off,1.00,0.0105,0.000,0.0022,712 edges,0,,"clean checkout of 63fe214 in a folder with no locked limits beside it, make g0 views-g0 (DEF MD5 baa0c5cc), signoff run signoff/tilcara_g0.toml --release: SIGNOFF PASS, 28 checks pass, lock not applicable (nothing to compare); not counted, repeated as release-1.6-g0"
+release-1.6-g0,2026-12-28,63fe214,sign-off,1.00,0.0105,0.000,0.0022,712 edges,0,,"the same checkout moved beside the locked limits: signoff run signoff/tilcara_g0.toml --release, SIGNOFF PASS, 29 checks pass (lock, record among them), 38 min; setup +10.5/+144.1/+211.0 ps, hold +22.5/+11.4/+2.2 ps at SS/TT/FF; 144.66 mW; IR 1.22%"
+release-1.6-f0,2026-12-28,63fe214,sign-off,1.00,0.0100,0.000,0.0028,,0,,"signoff run signoff/tilcara_f0.toml --release on make f0's layout (DEF MD5 180a11b2): SIGNOFF PASS, 30 checks pass (lock, frozen, record among them), 37 min; setup +10.0/+143.9/+218.8 ps, hold +12.8/+7.2/+2.8 ps; 144.30 mW; IR 1.22%"
+release-1.6-e1,2026-12-28,63fe214,sign-off,1.00,0.0096,0.000,0.0092,,0,,"signoff run signoff/tilcara_e1.toml --release (DEF MD5 d118c463): SIGNOFF PASS, 30 checks pass, 36 min; figures as signoff8-e1"
+release-1.6-a0,2026-12-28,63fe214,sign-off,1.25,0.1393,0.000,0.0090,,0,,"signoff run signoff/tilcara.toml --release (DEF MD5 e1218f8b): SIGNOFF PASS, 29 checks pass, 32 min; 129.16 mW; IR 1.11%; figures as release-1.5"
+release-1.6-c0,2026-12-28,63fe214,sign-off,1.00,0.0105,0.000,0.0092,,0,,"signoff run signoff/tilcara_c0.toml --release (DEF MD5 f56a85b9): SIGNOFF PASS, 30 checks pass, 40 min; 144.22 mW; IR 1.22%; figures as release-1.5"
+release-1.6-d0,2026-12-28,63fe214,sign-off,1.00,0.0105,0.000,0.0092,,0,,"signoff run signoff/tilcara_d0.toml --release (DEF MD5 6f8bb8c4): SIGNOFF PASS, 30 checks pass, 42 min; 144.23 mW; IR 1.22%; figures as release-1.5"
