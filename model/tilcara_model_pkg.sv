@@ -551,6 +551,7 @@ package tilcara_model_pkg;
     logic [15:0] epoch;
     bit previous_live;
     logic [127:0] slot_key [16];
+    logic [15:0] key_epoch [16];
     logic [15:0] key_valid;
 
     // rate buckets
@@ -585,6 +586,7 @@ package tilcara_model_pkg;
       key_valid = '0;
       foreach (slot_key[slot]) begin
         slot_key[slot] = '0;
+        key_epoch[slot] = '0;
       end
 
       foreach (bucket_fresh[bucket]) begin
@@ -636,6 +638,7 @@ package tilcara_model_pkg;
         REG_KEY_INSTALL: begin
           slot_key[data[3:0]] = key_data;
           key_valid[data[3:0]] = 1'b1;
+          key_epoch[data[3:0]] = epoch_of_slot(data[3:0]);
         end
         default: begin
         end
@@ -658,6 +661,17 @@ package tilcara_model_pkg;
         REG_COUNT_DROP: return count_drop;
         default: return '0;
       endcase
+    endfunction
+
+    // A key installed into a slot belongs to the first epoch from now on whose low four bits are
+    // the slot, so a key installed ahead for E + 1 belongs to E + 1.
+    function logic [15:0] epoch_of_slot(input logic [3:0] slot);
+      logic [15:0] result;
+      result = {epoch[15:4], slot};
+      if (slot < epoch[3:0]) begin
+        result = result + 16'd16;
+      end
+      return result;
     endfunction
 
     // Epoch advance
@@ -766,7 +780,7 @@ package tilcara_model_pkg;
         end
       end
       if (unchecked) begin
-        return decide(handle, address, v2, 1'b0, 1'b1, 2'b00, 4'h0, 128'h0);
+        return decide(handle, address, v2, 1'b0, 1'b1, 2'b00, 4'h0, 16'h0, 128'h0);
       end
       if (length_value < 20) begin
         return make_verdict(handle, REASON_FIELDS, v2, 1'b0, 4'h0, 2'b00, 32'h0);
@@ -785,7 +799,7 @@ package tilcara_model_pkg;
         return make_verdict(handle, REASON_HEADER, v2, ours, 4'h0, pn_code, 32'h0);
       end
       if (!ours) begin
-        return decide(handle, address, v2, 1'b0, 1'b0, pn_code, 4'h0, 128'h0);
+        return decide(handle, address, v2, 1'b0, 1'b0, pn_code, 4'h0, 16'h0, 128'h0);
       end
 
       // token check
@@ -806,13 +820,14 @@ package tilcara_model_pkg;
       if (time_now - issue_time > lifetime) begin
         return make_verdict(handle, REASON_EXPIRED, v2, 1'b1, key_slot, pn_code, 32'h0);
       end
-      return decide(handle, address, v2, 1'b1, 1'b0, pn_code, key_slot, tag);
+      return decide(handle, address, v2, 1'b1, 1'b0, pn_code, key_slot, key_epoch[key_slot], tag);
     endfunction
 
-    // Decision stage: bucket refill, epoch window, replay filter and credits
+    // Decision stage: bucket refill, epoch window, replay filter and credits. The window is judged
+    // on the whole epoch of the key under which the token's tag passed.
     function logic [63:0] decide(input logic [15:0] handle, input logic [127:0] address, input bit v2, input bit has_token,
                                  input bit unchecked, input logic [1:0] pn_code, input logic [3:0] key_slot,
-                                 input logic [127:0] tag);
+                                 input logic [15:0] token_epoch, input logic [127:0] tag);
       logic [10:0] bucket;
       bit in_window;
       bit bank;
@@ -834,7 +849,7 @@ package tilcara_model_pkg;
                             time_now);
       end
 
-      in_window = (key_slot == epoch[3:0]) || (previous_live && key_slot == 4'(epoch - 16'd1));
+      in_window = token_epoch == epoch || (previous_live && token_epoch == epoch - 16'd1);
       if (!in_window) begin
         return make_verdict(handle, REASON_EPOCH, v2, 1'b1, key_slot, pn_code, 32'h0);
       end

@@ -45,6 +45,9 @@ module context_store
   output logic [127:0] token_job_address,
   output logic [15:0] token_job_port,
   output logic [191:0] token_job_token,
+  input  logic epoch_write,
+  output logic epoch_write_ready,
+  input  logic [11:0] epoch_write_high,
   output logic [159:0] token_job_dcid,
   output logic [4:0] token_job_dcid_length,
 
@@ -252,13 +255,33 @@ module context_store
   assign read_request[READER_HKDF] = queue_filled[QUEUE_HKDF] & ~hkdf_full & ~read_owner[READER_HKDF];
   assign read_request[READER_TOKEN] = queue_filled[QUEUE_TOKEN] & ~token_full & ~read_owner[READER_TOKEN];
 
+  // The token check's report writes the token's epoch into the token's macro
+  // row. The macro has no write mask, so the row is read and written back in
+  // the next cycle with the epoch beside it. A parser write in that cycle wins,
+  // and the row is read again.
+  logic epoch_read;
+  logic epoch_pending;
+  logic epoch_take;
+
+  assign epoch_read = epoch_write & ~epoch_pending & ~context_write;
+  assign epoch_take = epoch_pending & ~context_write;
+  assign epoch_write_ready = epoch_take;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      epoch_pending <= 1'b0;
+    end else begin
+      epoch_pending <= epoch_read;
+    end
+  end
+
   // round robin, starting after the last grant
   always_comb begin
     logic [1:0] candidate;
 
     read_grant = '0;
     candidate = last_grant;
-    if (~context_write) begin
+    if (~context_write & ~epoch_read & ~epoch_take) begin
       for (int step = 4; step >= 1; step--) begin
         candidate = last_grant + 2'(step);
         if (read_request[candidate]) begin
@@ -305,13 +328,22 @@ module context_store
   // macros
   logic [3:0][255:0] read_data;
 
+  // The token's macro also takes the epoch's read and write-back.
   for (genvar m = 0; m < 4; m++) begin : g_macro
+    logic epoch_access;
+    logic [255:0] write_data;
+
+    assign epoch_access = m == 2 && (epoch_read | epoch_take);
+    assign write_data = m == 2 && !context_write
+                      ? {36'd0, epoch_write_high, read_data[2][CTX_TOKEN_EPOCH_LSB - 512 - 1:0]}
+                      : context_row[256*m +: 256];
+
     sram_64x256 u_sram (
       .clk(clk),
-      .enable(context_write | (|read_grant)),
-      .write(context_write),
-      .address(context_write ? context_slot : grant_slot),
-      .write_data(context_row[256*m +: 256]),
+      .enable(context_write | epoch_access | (|read_grant)),
+      .write(context_write | (m == 2 && epoch_take)),
+      .address(context_write ? context_slot : (epoch_access ? token_job_slot : grant_slot)),
+      .write_data(write_data),
       .read_data(read_data[m])
     );
   end

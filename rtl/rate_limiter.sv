@@ -17,6 +17,7 @@ module rate_limiter (
   input  logic [1:0] decide_pn_length,
   input  logic [2:0] decide_token_code,
   input  logic [3:0] decide_key_slot,
+  input  logic [11:0] decide_key_epoch_high,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [127:0] decide_tag,
   // verilator lint_on UNUSEDSIGNAL
@@ -73,6 +74,7 @@ module rate_limiter (
   logic [1:0] pn_length;
   logic [2:0] token_code;
   logic [3:0] key_slot;
+  logic [11:0] key_epoch_high;
   logic [55:0] tag;
 
   // classification
@@ -81,7 +83,8 @@ module rate_limiter (
   logic token_valid;
   logic early_drop;
   logic [3:0] early_reason;
-  logic [3:0] previous_slot;
+  logic [15:0] token_epoch;
+  logic [15:0] previous_epoch;
   logic in_window;
 
   // bucket memories
@@ -168,6 +171,7 @@ module rate_limiter (
       pn_length <= decide_pn_length;
       token_code <= decide_token_code;
       key_slot <= decide_key_slot;
+      key_epoch_high <= decide_key_epoch_high;
       tag <= decide_tag[55:0];
     end
   end
@@ -199,8 +203,11 @@ module rate_limiter (
     end
   end
 
-  assign previous_slot = epoch[3:0] - 4'd1;
-  assign in_window = key_slot == epoch[3:0] || (previous_live && key_slot == previous_slot);
+  // The window is judged on the token's whole epoch, that of the key under
+  // which its tag passed, against the epoch live at the decision.
+  assign token_epoch = {key_epoch_high, key_slot};
+  assign previous_epoch = epoch - 16'd1;
+  assign in_window = token_epoch == epoch || (previous_live && token_epoch == previous_epoch);
 
   // filter probe
   assign probe = stage == STAGE_READ && !early_drop && token_valid && in_window;

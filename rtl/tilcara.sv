@@ -143,6 +143,11 @@ module tilcara
   logic free_push;
   logic [SLOT_BITS-1:0] free_push_slot;
 
+  logic token_epoch_write;
+  logic token_epoch_write_ready;
+  logic [11:0] token_epoch_write_high;
+  logic [15:0] epoch;
+
   context_store u_context (
     .clk(clk),
     .reset(core_reset),
@@ -179,6 +184,9 @@ module tilcara
     .token_job_token(token_job_token),
     .token_job_dcid(token_job_dcid),
     .token_job_dcid_length(token_job_dcid_length),
+    .epoch_write(token_epoch_write),
+    .epoch_write_ready(token_epoch_write_ready),
+    .epoch_write_high(token_epoch_write_high),
     .row_request_valid(row_request_valid),
     .row_request_ready(row_request_ready),
     .row_request_slot(row_request_slot),
@@ -259,8 +267,12 @@ module tilcara
     .token_valid(token_result_valid),
     .token_slot(token_result_slot),
     .token_code(token_result_code),
+    .epoch_write(token_epoch_write),
+    .epoch_write_ready(token_epoch_write_ready),
+    .epoch_write_high(token_epoch_write_high),
     .time_now(time_now),
     .lifetime(lifetime),
+    .epoch(epoch),
     .install_start(install_start),
     .install_slot(install_slot),
     .install_key(install_key),
@@ -278,6 +290,7 @@ module tilcara
   logic [1:0] decide_pn_length;
   logic [2:0] decide_token_code;
   logic [3:0] decide_key_slot;
+  logic [11:0] decide_key_epoch_high;
   logic [127:0] decide_tag;
   logic decided_valid;
   logic [63:0] decided_verdict;
@@ -309,6 +322,7 @@ module tilcara
     .decide_pn_length(decide_pn_length),
     .decide_token_code(decide_token_code),
     .decide_key_slot(decide_key_slot),
+    .decide_key_epoch_high(decide_key_epoch_high),
     .decide_tag(decide_tag),
     .decided_valid(decided_valid),
     .decided_verdict(decided_verdict),
@@ -324,7 +338,6 @@ module tilcara
   logic [15:0] retry_credit;
   logic [15:0] repeat_credit;
   logic advance_start;
-  logic [15:0] epoch;
   logic previous_live;
   logic advance_busy;
   logic probe;
@@ -349,6 +362,7 @@ module tilcara
     .decide_pn_length(decide_pn_length),
     .decide_token_code(decide_token_code),
     .decide_key_slot(decide_key_slot),
+    .decide_key_epoch_high(decide_key_epoch_high),
     .decide_tag(decide_tag),
     .decided_valid(decided_valid),
     .decided_verdict(decided_verdict),

@@ -27,6 +27,7 @@ package tilcara_pkg;
   localparam int CTX_BUCKET_LSB = 424;   // 11 bits
   localparam int CTX_TOKEN_LSB = 512;    // 192 bits, token byte 0 at bits 703:696
   localparam int CTX_PORT_LSB = 704;     // 16 bits
+  localparam int CTX_TOKEN_EPOCH_LSB = 720; // 12 bits, high bits of the token's epoch, written by the token check
   localparam int CTX_ADDRESS_LSB = 768;  // 128 bits, address byte 0 at bits 895:888
 
   // verdict word
@@ -93,6 +94,6 @@ package tilcara_pkg;
   localparam logic [7:0] REG_COUNT_RETRY = 8'h11;
   localparam logic [7:0] REG_COUNT_DROP = 8'h12;
 
-  localparam logic [31:0] ID_VALUE = {16'h5149, 8'h01, 4'h0, 4'(ENGINES)};
+  localparam logic [31:0] ID_VALUE = {16'h5149, 8'h06, 4'h0, 4'(ENGINES)};
 
 endpackage

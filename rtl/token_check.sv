@@ -6,6 +6,8 @@
 // stays on the inputs until the result is given, so the message is never
 // copied. A key install expands the key into the store, encrypts the zero
 // block with the stored round keys and writes K1 = dbl(L) beside them.
+// Each slot also keeps the epoch that its key belongs to, and the report
+// writes the epoch of the check's key into the packet's context row.
 module token_check
   import tilcara_pkg::*;
 (
@@ -27,9 +29,13 @@ module token_check
   output logic token_valid,
   output logic [SLOT_BITS-1:0] token_slot,
   output logic [2:0] token_code,
+  output logic epoch_write,
+  input  logic epoch_write_ready,
+  output logic [11:0] epoch_write_high,
 
   input  logic [31:0] time_now,
   input  logic [31:0] lifetime,
+  input  logic [15:0] epoch,
   input  logic install_start,
   input  logic [3:0] install_slot,
   input  logic [127:0] install_key,
@@ -90,6 +96,9 @@ module token_check
   logic [127:0] memory_write_data;
   logic [127:0] memory_read_data;
 
+  logic [11:0] key_epoch_high [16];
+  logic report;
+
   logic key_bad;
   logic tag_bad;
   logic [31:0] token_age;
@@ -111,7 +120,8 @@ module token_check
   assign more_blocks = !installing && block != 2'd2;
   assign substitute_cycle = ~step[0];
   assign round = step[4:1];
-  assign token_job_ready = phase == PHASE_REPORT && !reset;
+  assign report = phase == PHASE_REPORT && epoch_write_ready;
+  assign token_job_ready = report && !reset;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -165,7 +175,9 @@ module token_check
           installing <= 1'b0;
         end
         PHASE_REPORT: begin
-          phase <= PHASE_IDLE;
+          if (epoch_write_ready) begin
+            phase <= PHASE_IDLE;
+          end
         end
         default: begin
           phase <= PHASE_IDLE;
@@ -193,6 +205,21 @@ module token_check
       end
     end
   end
+
+  // key epochs
+  // A key installed into slot s belongs to the first epoch from the install on
+  // whose low four bits are s, so only the high twelve bits are kept. They are
+  // taken when the install completes, with key_valid.
+  always_ff @(posedge gated_clk) begin
+    if (phase == PHASE_WRITE_SUBKEY) begin
+      key_epoch_high[install_slot] <= epoch[15:4] + 12'(install_slot < epoch[3:0]);
+    end
+  end
+
+  // The report waits for the epoch's write into the context row. An invalid
+  // slot gives 0, because its epoch may never have been written.
+  assign epoch_write = phase == PHASE_REPORT;
+  assign epoch_write_high = key_valid[token_key_slot] ? key_epoch_high[token_key_slot] : 12'd0;
 
   // key store
   // Rows 0 to 10 of a slot hold round keys 0 to 10 and row 11 holds K1. In a
@@ -359,8 +386,8 @@ module token_check
       token_slot <= '0;
       token_code <= TOKEN_ABSENT;
     end else begin
-      token_valid <= phase == PHASE_REPORT;
-      if (phase == PHASE_REPORT) begin
+      token_valid <= report;
+      if (report) begin
         token_slot <= token_job_slot;
         token_code <= result_code;
       end

@@ -38,6 +38,7 @@ module verdict_queue
   output logic [1:0] decide_pn_length,
   output logic [2:0] decide_token_code,
   output logic [3:0] decide_key_slot,
+  output logic [11:0] decide_key_epoch_high,
   output logic [127:0] decide_tag,
 
   input  logic decided_valid,
@@ -211,6 +212,7 @@ module verdict_queue
     decide_bucket <= row_data[CTX_BUCKET_LSB +: 11];
     decide_v2 <= row_data[CTX_V2_BIT];
     decide_key_slot <= row_data[CTX_TOKEN_LSB + 176 +: 4];
+    decide_key_epoch_high <= row_data[CTX_TOKEN_EPOCH_LSB +: 12];
     decide_tag <= row_data[CTX_TOKEN_LSB +: 128];
   end
 

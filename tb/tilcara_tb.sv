@@ -338,6 +338,106 @@ module tilcara_tb;
     return expected;
   endfunction
 
+  // A token whose check ran long before its decision is judged with the key, time and lifetime of
+  // its check, and with the decision stage as it is now.
+  function automatic logic [63:0] judge_check_kept(input packet_record record);
+    logic [127:0] key;
+    logic [15:0] key_epoch;
+    logic [31:0] time_now;
+    logic [31:0] lifetime;
+    logic [63:0] expected;
+    key = model.slot_key[record.check_slot];
+    key_epoch = model.key_epoch[record.check_slot];
+    time_now = model.time_now;
+    lifetime = model.lifetime;
+    model.slot_key[record.check_slot] = record.check_key;
+    model.key_epoch[record.check_slot] = record.check_key_epoch;
+    model.time_now = record.check_time;
+    model.lifetime = record.check_lifetime;
+    expected = model.judge(record.bytes, record.sideband);
+    model.slot_key[record.check_slot] = key;
+    model.key_epoch[record.check_slot] = key_epoch;
+    model.time_now = time_now;
+    model.lifetime = lifetime;
+    return expected;
+  endfunction
+
+  // Epoch and TIME as software set them, each in order. A value may be in effect from the request
+  // of the write that set it, and surely is once that write has ended (for an advance, once STATUS
+  // bit 2 has read 0). A value is noted before its write is raised, because a verdict can come
+  // while the write is open.
+  typedef struct {
+    logic [31:0] value;
+    longint request_cycle;
+    longint done_cycle;
+  } software_value_t;
+  software_value_t epoch_values [$];
+  software_value_t time_values [$];
+  int epoch_floor = 0;
+  int time_floor = 0;
+
+  function automatic void note_value(ref software_value_t values [$], input logic [31:0] value);
+    software_value_t entry;
+    entry.value = value;
+    entry.request_cycle = cycle;
+    entry.done_cycle = longint'(64'h7fff_ffff_ffff_ffff);
+    values.push_back(entry);
+  endfunction
+
+  function automatic void value_done(ref software_value_t values [$]);
+    values[values.size() - 1].done_cycle = cycle;
+  endfunction
+
+  // The first value, under the mask, that may have been in effect at the decision: no older than
+  // the one surely in effect when the packet was accepted, nor than the last stamped Retry's, and
+  // requested before the verdict. It gives -1 if there is none.
+  function automatic int stamp_index(ref software_value_t values [$], input int floor, input logic [31:0] stamp,
+                                     input logic [31:0] mask, input longint accept_cycle);
+    int lowest;
+    lowest = floor;
+    foreach (values[index]) begin
+      if (values[index].done_cycle <= accept_cycle && index > lowest) begin
+        lowest = index;
+      end
+    end
+    for (int index = lowest; index < values.size(); index++) begin
+      if (values[index].request_cycle > cycle) begin
+        break;
+      end
+      if ((values[index].value & mask) == stamp) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A Retry decided while software moves the epoch and TIME on is judged with the pair that its
+  // stamp names.
+  function automatic logic [63:0] judge_stamped(input packet_record record, input logic [63:0] verdict);
+    int epoch_index;
+    int time_index;
+    logic [15:0] epoch;
+    logic [31:0] time_now;
+    logic [63:0] expected;
+    epoch_index = stamp_index(epoch_values, epoch_floor, 32'(verdict[39:36]), 32'hf, record.accept_cycle);
+    time_index = stamp_index(time_values, time_floor, verdict[31:0], 32'hffff_ffff, record.accept_cycle);
+    if (epoch_index < 0 || time_index < 0) begin
+      bench_error($sformatf("%s (handle %04h): slot %0d and time %0d name no epoch and TIME in effect between its acceptance and its verdict",
+                            record.label, record.handle(), verdict[39:36], verdict[31:0]));
+      return model.judge(record.bytes, record.sideband);
+    end
+    epoch_floor = epoch_index;
+    time_floor = time_index;
+    epoch = model.epoch;
+    time_now = model.time_now;
+    model.epoch = 16'(epoch_values[epoch_index].value);
+    model.time_now = time_values[time_index].value;
+    expected = model.judge(record.bytes, record.sideband);
+    model.epoch = epoch;
+    model.time_now = time_now;
+    return expected;
+  endfunction
+
   function automatic void take_verdict(input logic [63:0] verdict);
     int handle;
     packet_record record;
@@ -362,6 +462,10 @@ module tilcara_tb;
       expected = model.framing_verdict(16'(handle));
     end else if (record.key_choice) begin
       expected = judge_key_choice(record, verdict);
+    end else if (record.check_kept) begin
+      expected = judge_check_kept(record);
+    end else if (record.stamp_choice) begin
+      expected = judge_stamped(record, verdict);
     end else begin
       expected = model.judge(record.bytes, record.sideband);
     end
@@ -637,6 +741,7 @@ module tilcara_tb;
   // Bench state that the sequences share
   longint transfer_request_cycle = 0;
   longint transfer_ack_cycle = 0;
+  longint key_install_request_cycle = 0;
   realtime transfer_ack_time = 0;
   bit bucket_taken [2048];
 
@@ -753,6 +858,7 @@ module tilcara_tb;
         reg_set(8'(REG_KEY_DATA0 + word), key[127 - 32 * word -: 32]);
       end
       reg_set(REG_KEY_INSTALL, {28'h0, slot});
+      key_install_request_cycle = transfer_request_cycle;
       slot_key[slot] = key;
       wait_status_clear(3, "key install");
     endtask
@@ -1108,13 +1214,19 @@ module tilcara_tb;
         "foreign": test_foreign();
         "malformed": test_malformed();
         "memories": test_memories();
-        "advance": test_advance();
+        "advance": begin
+          test_advance();
+          test_epoch_runs();
+        end
         "core_reset": test_core_reset();
         "reg_reset": test_reg_reset();
         "random": test_random(1'b0);
         "stress": test_random(1'b1);
         "backpressure": test_backpressure();
         "keys": test_keys();
+        "epoch_stall": test_epoch_stall();
+        "epoch_lifetime": test_epoch_lifetime();
+        "epoch_backlog": test_epoch_backlog();
         default: bench_error($sformatf("unknown test %s", test_name));
       endcase
 

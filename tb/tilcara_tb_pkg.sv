@@ -364,6 +364,18 @@ package tilcara_tb_pkg;
     bit minted_new;
     bit used_new;
 
+    // A token checked long before its decision, with the key, time and lifetime of its check
+    bit check_kept;
+    logic [3:0] check_slot;
+    logic [127:0] check_key;
+    logic [15:0] check_key_epoch;
+    logic [31:0] check_time;
+    logic [31:0] check_lifetime;
+
+    // A Retry decided while software moves the epoch and TIME on. Its verdict carries the epoch's
+    // low bits and TIME of its decision, which tell the state to judge it in.
+    bit stamp_choice;
+
     function new();
       framing = 1'b0;
       checked = 1'b0;
@@ -376,6 +388,8 @@ package tilcara_tb_pkg;
       key_choice = 1'b0;
       minted_new = 1'b0;
       used_new = 1'b0;
+      check_kept = 1'b0;
+      stamp_choice = 1'b0;
     endfunction
 
     function logic [15:0] handle();
