@@ -30,9 +30,22 @@ include eco/e1.mk
 include eco/f0.mk
 include eco/g0.mk
 
+# C0 to F0 are made from the A0 database of release 1.6, from before the
+# replay window's mend, and D0's, E1's and F0's patches apply only to the
+# sources of that time, so their builds stop here. They run at commit
+# 04c7a64. G0 runs C0's round and F0's tree steps on its own layout.
+ifeq ($(C0_A0),build/flow)
+$(C0_STAMPS)/plan $(C0_STAMPS)/round1: release-1.6-database
+endif
+$(D0_STAMPS)/src $(E1_STAMPS)/src $(F0_STAMPS)/src: release-1.6-database
+.PHONY: release-1.6-database
+release-1.6-database:
+	@echo "C0 to F0 are made from the A0 database of release 1.6: build them at commit 04c7a64"
+	@exit 1
+
 .PHONY: synth floorplan place report equivalence early check-floorplan picture ci-flow clean-flow FORCE units function model ci signoff \
 	cts route final gds full check-utilization check-vt-share check-clock-tree picture-final doc-picture views paths \
-	spare-rules
+	spare-rules window-unmended
 
 # A stage is redone when the content of its inputs changes, not their dates:
 # each stamp holds the sums of the inputs and is rewritten only when they differ.
@@ -390,6 +403,46 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/tilcara.toml --only $(FUNCTION_CHECKS) --out build/signoff-function -j 4
 
+# The replay-window runs on the RTL from before the mend, which
+# tests/unmended/rtl.patch brings back (the reverse of the mend's RTL part,
+# written by diff -ruN from the mended rtl/ to the earlier one). Each run
+# must fail there on the window's verdict (TOKEN_NEW where the model gives
+# EPOCH), and none on its own stimulus checks, whose messages begin with
+# "bench:". The runs go on past the first error, so the log shows every miss.
+UNMENDED := build/unmended
+UNMENDED_PATCH ?= tests/unmended/rtl.patch
+UNMENDED_RUNS := +test=memories@+seed=4 +test=advance@+seed=5 +test=epoch_stall@+seed=12 \
+	+test=epoch_lifetime@+seed=13 +test=epoch_backlog@+seed=14
+UNMENDED_ERROR := ERROR .*verdict of (copy of the token of epoch 1|epoch 0 token in epoch 16, its key still of epoch 0).*reason 12 v2 .*seen .*action 0 reason 0 v2
+
+$(UNMENDED)/stamp: $(UNMENDED_PATCH) $(RTL_LIST) $(RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/*.svh) FORCE
+	$(content_stamp)
+$(UNMENDED)/design_files.f: $(UNMENDED)/stamp
+	@rm -rf $(UNMENDED)/rtl $(UNMENDED)/model $(UNMENDED)/tb
+	@cp -r rtl model tb $(UNMENDED)/
+	@patch -s -p1 --no-backup-if-mismatch -d $(UNMENDED) < $(UNMENDED_PATCH) || { echo "unmended: the patch does not apply"; exit 1; }
+	@sed -e 's:^rtl/:$(UNMENDED)/rtl/:' -e 's:^+incdir+rtl:+incdir+$(UNMENDED)/rtl:' $(RTL_LIST) > $@
+
+window-unmended: $(UNMENDED)/design_files.f
+	@status=0; for run in $(UNMENDED_RUNS); do \
+	  name=unmended_$$(echo $$run | sed 's/^+test=//; s/@.*//'); log=build/scripts-unmended/$$name.log; \
+	  if $(MAKE) --no-print-directory bench-rtl XSIM_BUILD=build/scripts-unmended XSIM_BENCH_SRC=$(UNMENDED) \
+	    XSIM_BENCH_NAME=$$name XSIM_BENCH_ARGS="$$(echo $$run | tr '@' ' ') +error_limit=20" > /dev/null 2>&1; then \
+	    echo "unmended: $$name passed on the RTL from before the mend"; status=1; continue; \
+	  fi; \
+	  if ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "unmended: $$name ended without the bench's verdict"; tail -5 $$log; status=1; continue; \
+	  fi; \
+	  if grep -q 'ERROR cycle [0-9]*: bench:' $$log; then \
+	    echo "unmended: $$name missed its case"; grep 'ERROR cycle [0-9]*: bench:' $$log | head -3; status=1; continue; \
+	  fi; \
+	  if ! grep -qE '$(UNMENDED_ERROR)' $$log; then \
+	    echo "unmended: $$name failed, but not on the window"; grep ERROR $$log | head -3; status=1; continue; \
+	  fi; \
+	  echo "unmended: $$name fails as expected: $$(grep -c 'ERROR cycle' $$log) errors, the first:"; \
+	  grep -m1 -E '$(UNMENDED_ERROR)' $$log | cut -c1-400; \
+	done; exit $$status
+
 # protocol models, outside CI
 model:
 	bash model/run_models.sh
@@ -459,47 +512,26 @@ e1-netlist-bench: $(E1_FINAL)/tilcara.v $(E1_SRC)/design_files.f
 	  XSIM_BENCH_ARGS="$$(echo $${run#*:} | tr ':' ' ') +period_ns=1.0" || status=1; \
 	done; exit $$status
 
-OWN_CHECKS := check-utilization check-vt-share check-clock-tree check-models \
-	b0-equivalence check-floorplan-b0 check-vt-share-b0 check-models-b0 reset-xcheck-b0 scan-shift-b0 \
-	c0-equivalence check-floorplan-c0 check-vt-share-c0 check-models-c0 reset-xcheck-c0 scan-shift-c0 \
-	d0-equivalence check-floorplan-d0 check-vt-share-d0 check-utilization-d0 check-chains-d0 check-clock-tree-d0 \
-	check-models-d0 reset-xcheck-d0 scan-shift-d0 \
-	e0-equivalence e0-equivalence-moved-bit check-floorplan-e0 check-vt-share-e0 check-utilization-e0 check-chains-e0 \
-	check-clock-tree-e0 check-models-e0 reset-xcheck-e0 scan-shift-e0 \
-	e1-equivalence e1-equivalence-set-off check-floorplan-e1 check-vt-share-e1 check-utilization-e1 check-chains-e1 \
-	check-clock-tree-e1 check-models-e1 reset-xcheck-e1 scan-shift-e1 e1-netlist-bench \
-	check-clock-slew-a0 check-clock-slew-b0 check-clock-slew-c0 check-clock-slew-d0 check-clock-slew-e0 check-clock-slew-e1 \
-	f0-equivalence f0-equivalence-field-03 check-floorplan-f0 check-vt-share-f0 check-utilization-f0 check-chains-f0 \
-	check-clock-tree-f0 check-clock-slew-f0 check-clock-slew-f0-low check-models-f0 reset-xcheck-f0 scan-shift-f0 \
-	g0-equivalence g0-bench-unmended check-floorplan-g0 check-vt-share-g0 check-utilization-g0 check-chains-g0 \
+OWN_CHECKS := check-utilization check-vt-share check-clock-tree check-models check-clock-slew-a0 window-unmended \
+	b0-equivalence check-floorplan-b0 check-vt-share-b0 check-models-b0 reset-xcheck-b0 scan-shift-b0 check-clock-slew-b0 \
+	g0-equivalence check-floorplan-g0 check-vt-share-g0 check-utilization-g0 check-chains-g0 \
 	check-clock-tree-g0 check-clock-slew-g0 check-models-g0 reset-xcheck-g0 scan-shift-g0
 
-# The whole sign-off: A0 to GDS with its views, B0 and C0 through their ECO
-# rounds with their views (C0 after its plan), D0 by its functional ECO on
-# C0, E0 by its spare-cell ECO on D0 and E1 by its metal-only ECO on E0,
-# each with its views, the reset and scan scripts on every netlist, the
-# project's own checks, and the sign-off command on each revision. Every
-# step runs, and any failure fails the target.
+# The whole sign-off: A0 to GDS with its views, B0 through its ECO rounds
+# and G0 by its new layout, each with its views, the reset and scan scripts
+# on every netlist, the project's own checks, and the sign-off command on
+# each revision. Every step runs, and any failure fails the target. C0 to F0
+# are made from the A0 database of release 1.6 and run at commit 04c7a64.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/tilcara
 SIGNOFF_OUT_B0 := build/signoff/tilcara_b0
-SIGNOFF_OUT_C0 := build/signoff/tilcara_c0
-SIGNOFF_OUT_D0 := build/signoff/tilcara_d0
-SIGNOFF_OUT_E0 := build/signoff/tilcara_e0
-SIGNOFF_OUT_E1 := build/signoff/tilcara_e1
-SIGNOFF_OUT_F0 := build/signoff/tilcara_f0
 SIGNOFF_OUT_G0 := build/signoff/tilcara_g0
-signoff: full b0 views-b0 c0-plan c0 views-c0 d0-synth d0 views-d0 e0 views-e0 e1-synth e1 views-e1 f0-synth f0 views-f0 g0 views-g0 reset-xcheck \
+signoff: full b0 views-b0 g0 views-g0 reset-xcheck \
 	scan-shift reset-xcheck-final scan-shift-final
 	@status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	signoff run signoff/tilcara.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tilcara_b0.toml --out $(SIGNOFF_OUT_B0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/tilcara_c0.toml --out $(SIGNOFF_OUT_C0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/tilcara_d0.toml --out $(SIGNOFF_OUT_D0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/tilcara_e0.toml --out $(SIGNOFF_OUT_E0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/tilcara_e1.toml --out $(SIGNOFF_OUT_E1) -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/tilcara_f0.toml --out $(SIGNOFF_OUT_F0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tilcara_g0.toml --out $(SIGNOFF_OUT_G0) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
@@ -510,7 +542,7 @@ spare-rules:
 	python3 tests/signoff/chain_balance.py
 
 # the CI run: every step, then the count of passed and failed steps
-CI_STEPS ?= units function+d0-function+e1-function+f0-function g0-function+g0-bench-unmended ci-flow reset-xcheck scan-shift spare-rules
+CI_STEPS ?= units function+g0-function+window-unmended ci-flow reset-xcheck scan-shift spare-rules
 ci:
 	bash scripts/run_ci.sh $(CI_STEPS)
 

@@ -1,9 +1,9 @@
-# G0: F0's function with the replay window judged on each token's whole
-# epoch (the epoch of the key under which its tag passed) and ID revision
-# 0x05, made by a new layout run of the patched RTL. The released RTL,
-# testbench and model stay as they are; G0's changes are the patches in
-# eco/g0/, applied after D0's, E1's and F0's to a copy in G0's build folder.
-# The Makefile includes this after eco/f0.mk.
+# G0: F0's function (D0's status bits, E1's held-verdict bit, ID revision
+# 0x05) with the mended replay window, made by a new layout run of the
+# patched RTL. Its patches in eco/g0/ take the released sources to G0's and
+# are applied to a copy in G0's build folder. They hold D0's, E1's and F0's
+# changes too, since those revisions' own patches apply only to the sources
+# from before the mend. The Makefile includes this after eco/f0.mk.
 
 g0_default_goal := $(.DEFAULT_GOAL)
 
@@ -11,17 +11,16 @@ G0_BUILD ?= build/g0
 G0_STAMPS := $(G0_BUILD)/stamps
 G0_LOGS := $(G0_BUILD)/logs
 G0_SRC := $(G0_BUILD)/src
-G0_PATCHES := $(F0_PATCHES) $(wildcard eco/g0/rtl.patch eco/g0/model.patch eco/g0/tb.patch)
-G0_RTL_PATCHES := eco/d0/rtl.patch eco/e1/rtl.patch eco/f0/rtl.patch eco/g0/rtl.patch
+G0_PATCHES := eco/g0/rtl.patch eco/g0/model.patch eco/g0/tb.patch
 
 # The flow's own make runs on G0's list, so the copy is made from the
 # released list and files, named here and not through RTL_LIST.
 G0_RELEASED_LIST := rtl/design_files.f
 G0_RELEASED_FILES := $(wildcard rtl/*.sv rtl/*.svh)
 
-.PHONY: g0-src g0-function g0-bench-sim g0-bench-unmended
+.PHONY: g0-src g0-function g0-bench-sim
 
-# the copy of rtl/, model/ and tb/ with D0's, E1's, F0's and G0's patches
+# the copy of rtl/, model/ and tb/ with G0's patches
 g0-src: $(G0_SRC)/design_files.f
 
 $(G0_STAMPS)/src: $(G0_PATCHES) $(G0_RELEASED_LIST) $(G0_RELEASED_FILES) $(wildcard model/*.sv tb/*.sv tb/*.svh) FORCE
@@ -50,49 +49,6 @@ g0-bench-sim: $(G0_SRC)/design_files.f
 	  index=$$((index + 1)); \
 	  $(MAKE) --no-print-directory bench-rtl XSIM_BUILD=build/scripts-g0 XSIM_BENCH_SRC=$(G0_SRC) \
 	  XSIM_BENCH_NAME=bench_$${index}_$(G0_SIM_PERIOD) XSIM_BENCH_ARGS="$$(echo $$run | tr '@' ' ') +period_ns=$(G0_SIM_PERIOD)" || status=1; \
-	done; exit $$status
-
-# G0's bench and model on F0's RTL, a copy with every patch but G0's RTL
-# patch. The advance run, which goes on with the three epoch runs, and each
-# epoch run alone at its own period must fail there on the copy's verdict
-# (TOKEN_NEW where the model gives EPOCH), and none may fail on its own
-# stimulus checks, whose messages begin with "bench:". The runs go on past
-# the first error, so the log shows every miss.
-G0_UNMENDED := $(G0_BUILD)/unmended
-G0_UNMENDED_PATCHES := $(filter-out eco/g0/rtl.patch,$(G0_PATCHES))
-G0_EPOCH_RUNS := +test=advance@+seed=5@+period_ns=1.0 +test=epoch_stall@+seed=12@+period_ns=1.0 \
-	+test=epoch_lifetime@+seed=13@+period_ns=1.0 +test=epoch_backlog@+seed=14@+period_ns=1.25
-G0_WINDOW_ERROR := ERROR .*verdict of copy of the token of epoch 1.*reason 12 v2 .*seen .*action 0 reason 0 v2
-
-$(G0_STAMPS)/unmended: $(G0_UNMENDED_PATCHES) $(G0_RELEASED_LIST) $(G0_RELEASED_FILES) $(wildcard model/*.sv tb/*.sv tb/*.svh) FORCE
-	$(content_stamp)
-$(G0_UNMENDED)/design_files.f: $(G0_STAMPS)/unmended
-	@rm -rf $(G0_UNMENDED) && mkdir -p $(G0_UNMENDED)
-	@cp -r rtl model tb $(G0_UNMENDED)/
-	@for patch in $(G0_UNMENDED_PATCHES); do \
-	  patch -s -p1 --no-backup-if-mismatch -d $(G0_UNMENDED) < $$patch || { echo "g0: $$patch does not apply"; exit 1; }; \
-	done
-	@sed -e 's:^rtl/:$(G0_UNMENDED)/rtl/:' -e 's:^+incdir+rtl:+incdir+$(G0_UNMENDED)/rtl:' $(G0_RELEASED_LIST) > $@
-	@echo "g0: $(G0_UNMENDED) patched with $(G0_UNMENDED_PATCHES)"
-
-g0-bench-unmended: $(G0_UNMENDED)/design_files.f
-	@status=0; for run in $(G0_EPOCH_RUNS); do \
-	  name=unmended_$$(echo $$run | sed 's/^+test=//; s/@.*//'); log=build/scripts-g0/$$name.log; \
-	  if $(MAKE) --no-print-directory bench-rtl XSIM_BUILD=build/scripts-g0 XSIM_BENCH_SRC=$(G0_UNMENDED) \
-	    XSIM_BENCH_NAME=$$name XSIM_BENCH_ARGS="$$(echo $$run | tr '@' ' ') +error_limit=20" > /dev/null 2>&1; then \
-	    echo "g0 unmended: $$name passed on F0's RTL"; status=1; continue; \
-	  fi; \
-	  if ! grep -q '^BENCH FAIL' $$log; then \
-	    echo "g0 unmended: $$name ended without the bench's verdict"; tail -5 $$log; status=1; continue; \
-	  fi; \
-	  if grep -q 'ERROR cycle [0-9]*: bench:' $$log; then \
-	    echo "g0 unmended: $$name missed its case"; grep 'ERROR cycle [0-9]*: bench:' $$log | head -3; status=1; continue; \
-	  fi; \
-	  if ! grep -qE '$(G0_WINDOW_ERROR)' $$log; then \
-	    echo "g0 unmended: $$name failed, but not on the window"; grep ERROR $$log | head -3; status=1; continue; \
-	  fi; \
-	  echo "g0 unmended: $$name fails as expected: $$(grep -c 'ERROR cycle' $$log) errors, the first:"; \
-	  grep -m1 -E '$(G0_WINDOW_ERROR)' $$log | cut -c1-400; \
 	done; exit $$status
 
 # G0's layout is a new run of the flow on G0's copy, in its own folder with
