@@ -57,7 +57,7 @@ set least_height [expr {[lindex $meter_band 1] + $context_height}]
 set core_height [expr {max($core_height, $least_height)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil(2.0 * $core_height / $site_width) * $site_width}]
-# a revision that must keep an earlier outline gives its core size
+# the outline fixed at RTL freeze, or an earlier revision's
 if {[info exists core_outline]} {
     lassign $core_outline core_width core_height
 }
