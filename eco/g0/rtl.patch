@@ -158,11 +158,13 @@ diff -ruN a/rtl/tilcara.sv b/rtl/tilcara.sv
 diff -ruN a/rtl/tilcara_pkg.sv b/rtl/tilcara_pkg.sv
 --- a/rtl/tilcara_pkg.sv
 +++ b/rtl/tilcara_pkg.sv
-@@ -94,6 +94,6 @@
+@@ -94,8 +94,6 @@
    localparam logic [7:0] REG_COUNT_RETRY = 8'h11;
    localparam logic [7:0] REG_COUNT_DROP = 8'h12;
  
--  localparam logic [31:0] ID_VALUE = {16'h5149, 8'h06, 4'h0, 4'(ENGINES)};
+-  // Revision 0x01 with bits 7:4 at 1 tells the mended replay window from the
+-  // earlier A0 and B0, while drivers that test bits 15:8 see A0's functions.
+-  localparam logic [31:0] ID_VALUE = {16'h5149, 8'h01, 4'h1, 4'(ENGINES)};
 +  localparam logic [31:0] ID_VALUE = {16'h5149, 8'h05, 4'h0, 4'(ENGINES)};
  
  endpackage
