@@ -49,6 +49,11 @@ PNR_CTS_ARGS := -max_skew 20 -max_slew 60
 # G0's tree has no wire longer than 100 um between two of its cells, so
 # that fewer inner pins pass F0's clock-path limit once routed.
 G0_PNR_CTS_ARGS := $(PNR_CTS_ARGS) -distance_between_buffers 100
+# Setup repair at the tree and on global routes changes the cells of
+# failing paths alone (-few_cells). Without it, the repair at the tree of
+# the mended A0 sized 17,685 cells for area, broke paths that met by
+# 295 ps, and then inserted 18,212 buffers. G0 keeps its layout without it.
+PNR_SETUP_REPAIR_ARGS := -few_cells
 
 # Global routes are timed for setup alone: hold is repaired at the tree and
 # judged again on extracted wires.
@@ -59,7 +64,7 @@ PNR_GLOBAL_ROUTE_CHECKS := placement power_grid clocked timed setup limits
 PNR_ECO_CHECKS := placement power_grid routed route_violations antennas clocked timed limits
 
 PNR_HEAVY_STAGE = FLOW_THREADS=$(PNR_HEAVY_THREADS) FLOW_STAGE=$(1) $(if $(2),FLOW_END_CHECKS="$(2)") \
-	CTS_ARGS="$(PNR_CTS_ARGS)" \
+	CTS_ARGS="$(PNR_CTS_ARGS)" SETUP_REPAIR_ARGS="$(PNR_SETUP_REPAIR_ARGS)" \
 	laypnr -no_splash --no-guess $(foreach code,$(PNR_HEAVY_ALLOW),--allow $(code)) -exit tools/pnr_stage.tcl
 
 # The timing ECO rounds of B0 and C0 run as heavy stages. laypnr's own
