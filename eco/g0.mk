@@ -63,7 +63,7 @@ G0_TREE := $(G0_BUILD)/tree
 G0_FINAL := $(G0_BUILD)/final
 G0_OVERRIDES ?= flow/g0.tcl
 G0_FLOW_MAKE = FLOW_BUILD=$(G0_FLOW) FLOW_OVERRIDES=$(G0_OVERRIDES) $(MAKE) --no-print-directory BUILD=$(G0_FLOW) \
-	RTL_LIST=$(G0_SRC)/design_files.f SETTINGS="$(SETTINGS) $(G0_OVERRIDES)" PNR_CTS_ARGS="$(G0_PNR_CTS_ARGS)"
+	RTL_LIST=$(G0_SRC)/design_files.f SETTINGS="$(SETTINGS) $(G0_OVERRIDES)" PNR_CTS_ARGS="$(G0_PNR_CTS_ARGS)" PNR_SETUP_REPAIR_ARGS=
 G0_TREE_MAKE = F0_REVISION_BITS= F0_CELLS_MAY_MOVE=1 F0_NO_BALANCE=1 $(MAKE) --no-print-directory F0_E1=$(G0_ROUND) F0_BUILD=$(G0_TREE) \
 	E1_BUILD=$(G0_FLOW) C0_A0=$(G0_FLOW)
 

@@ -60,7 +60,7 @@ report_worst_slack -min
 # Hold buffers can load a net past its slew limit, so the limits are
 # repaired once more at the end.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}[tool_args SETUP_REPAIR_ARGS]
 repair_timing -hold -hold_margin $hold_margin
 repair_design
 detailed_placement

@@ -22,7 +22,7 @@ stage_summary route_global_first
 # extracted wires meet hold without them.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}[tool_args SETUP_REPAIR_ARGS]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
