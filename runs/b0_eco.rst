@@ -1,7 +1,7 @@
 B0 timing ECO
 =============
 
-B0 runs the packet clock at 1.2 ns (833 MHz). It is made from A0's final database (run ``route21``) by timing ECO rounds, with A0's logic, floorplan, macros, pins and power grid frozen, and ``make b0`` runs the rounds in order. Each round times the database that it starts from in the functional mode at 1200 ps and in shift mode, at SS, TT and FF, on one extraction read for each corner. An end fails below 0 ps of setup or 2 ps of hold. Where one fails, the round repairs it by sizing, Vt swaps from LVT to SLVT, buffering and cell moves only, legalizes the changed cells with all others locked, routes the nets of the changed cells again, fills, and times the result on a new extraction. Where none fails, the round changes nothing and writes the database that it read.
+B0 runs the packet clock at 1.2 ns (833 MHz). This record covers B0 of releases 1.0 to 1.6, made from the A0 database of run ``route21``. B0 from the A0 with the mended replay window is in ``runs/a0_mend.rst``, and its round works as below. B0 is made from A0's final database by timing ECO rounds, with A0's logic, floorplan, macros, pins and power grid frozen, and ``make b0`` runs the rounds in order. Each round times the database that it starts from in the functional mode at 1200 ps and in shift mode, at SS, TT and FF, on one extraction read for each corner. An end fails below 0 ps of setup or 2 ps of hold. Where one fails, the round repairs it by sizing, Vt swaps from LVT to SLVT, buffering and cell moves only, legalizes the changed cells with all others locked, routes the nets of the changed cells again, fills, and times the result on a new extraction. Where none fails, the round changes nothing and writes the database that it read.
 
 The figures below come from ``make signoff SIGNOFF_FLAGS=--record`` at commit 9bdb4d9, which built A0 and B0 from a clean checkout and signed off A0 (run ``signoff3``). Its B0 sign-off (run ``signoff3-b0``) failed on power and IR drop, because the workload ran the packet clock at A0's 1.25 ns, and on the goal of touched cells, for the reason below. With the workload at 1.2 ns (commit 0afeae6), B0 was signed off again on the same layout as run ``signoff4-b0``.
 

@@ -43,6 +43,8 @@ The model is judged when a verdict arrives, which in these runs is long after th
 Results
 -------
 
+This target ran up to commit 04c7a64. Since the mend reached the released RTL, ``make window-unmended`` runs the same runs, with ``memories``, on the RTL from before the mend (``runs/a0_mend.rst``).
+
 ``make g0-bench-unmended`` builds ``build/g0/unmended`` with every patch but ``eco/g0/rtl.patch`` and runs ``advance`` and the three input runs at their own periods with ``+error_limit=20``. The target passes only if each run fails with the window error and with no error of its stimulus checks. It passed. Each input run failed with four errors, and ``advance`` stopped at the limit of 20, its first error the same window error. From ``epoch_stall``::
 
     ERROR cycle 67586: verdict of copy of the token of epoch 1, held through sixteen advances: expected 0041711000000000 (handle 0041 action 1 reason 12 v2 0 token 1 slot 1 pn 0 time 0), seen 0041011000000000 (handle 0041 action 0 reason 0 v2 0 token 1 slot 1 pn 0 time 0)

@@ -75,3 +75,10 @@ release-1.6-e1,2026-12-28,63fe214,sign-off,1.00,0.0096,0.000,0.0092,,0,,"signoff
 release-1.6-a0,2026-12-28,63fe214,sign-off,1.25,0.1393,0.000,0.0090,,0,,"signoff run signoff/tilcara.toml --release (DEF MD5 e1218f8b): SIGNOFF PASS, 29 checks pass, 32 min; 129.16 mW; IR 1.11%; figures as release-1.5"
 release-1.6-c0,2026-12-28,63fe214,sign-off,1.00,0.0105,0.000,0.0092,,0,,"signoff run signoff/tilcara_c0.toml --release (DEF MD5 f56a85b9): SIGNOFF PASS, 30 checks pass, 40 min; 144.22 mW; IR 1.22%; figures as release-1.5"
 release-1.6-d0,2026-12-28,63fe214,sign-off,1.00,0.0105,0.000,0.0092,,0,,"signoff run signoff/tilcara_d0.toml --release (DEF MD5 6f8bb8c4): SIGNOFF PASS, 30 checks pass, 42 min; 144.23 mW; IR 1.22%; figures as release-1.5"
+mend1,2026-12-28,646a9f5,layout,1.20,0.0816,0.000,0.0076,630 entries,0,,"make full on the mended RTL with ID revision 0x06 and A0's settings: the floorplan's estimate grew the die to 333.72 x 167.94 um, over the outline that the limits hold; 760 gcell edges over after repair, 0 router markers, 65,981 cells"
+mend2,2026-12-28,eb63eab,layout,1.20,0.0907,0.000,0.0096,690 entries,0,,"the outline of RTL freeze kept (core_outline): 744 gcell edges over after repair, 0 router markers, 65,791 cells; dropped with the ID value"
+mend3,2026-12-28,83dde44,layout,1.20,0.0655,0.000,0.0079,2585 entries,0,,"ID 0x51490113: setup repair at the tree sized 17,685 cells and inserted 18,212 buffers; 2,962 gcell edges over after repair, 0 router markers, 83,985 cells"
+mend-a0,2026-12-28,729bc0a,layout,1.20,0.0706,0.000,0.0098,2914 entries,0,,"setup repair with -few_cells at the tree and on global routes: 3,229 gcell edges over after repair, 0 router markers, 0 antenna violations, 67,831 cells; 1.25 ns +95.6 ps SS; DEF MD5 76a80897, equal in two build folders; B0 round 1 changes nothing"
+g0-same,2026-12-28,729bc0a,layout,1.00,,,,712 edges,0,,"make g0 in a build folder of its own at eb63eab and again at 729bc0a: DEF MD5 baa0c5cc, byte for byte G0's of signoff11-g0; its floorplan matches the mended A0's"
+signoff12-a0,2026-12-28,729bc0a,sign-off,1.25,0.0980,0.000,0.0094,,0,,"signoff run signoff/tilcara.toml --record on mend-a0: SIGNOFF PASS, 28 checks pass, 31 min; setup +98.0/+238.4/+316.0 ps SS/TT/FF; hold +28.7/+16.9/+9.4 ps; 128.77 mW; IR 1.11% (VSS); coverage 98.94% lines, 97.40% branches; mutants 27 of 30 and 18 of 20"
+signoff12-b0,2026-12-28,729bc0a,sign-off,1.20,0.0730,0.000,0.0094,,0,,"signoff run signoff/tilcara_b0.toml --record on mend-a0 (B0's DEF equals A0's): SIGNOFF OPEN on its two tool: rows (frozen stops on a start equal to the final layout; touched_cells_pct has no figure), 27 checks pass, 27 min; setup +73.0/+213.4/+291.0 ps SS/TT/FF; 131.25 mW; IR 1.13% (VSS)"

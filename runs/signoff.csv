@@ -1,36 +1,36 @@
 name,figure,value
 tilcara,bench_cycles_per_initial,220.66
 tilcara,bench_engines,3
-tilcara,cell_area_um2,9841.35
+tilcara,cell_area_um2,9917.94
 tilcara,core_area_um2,54608.5
 tilcara,die_area_um2,55683.9
 tilcara,engine_cycles_per_initial,661.98
-tilcara,excepted_endpoints,4212
+tilcara,excepted_endpoints,4216
 tilcara,exceptions,8
-tilcara,hold_slack_ns,0.008988
+tilcara,hold_slack_ns,0.009391
 tilcara,max_delays_ns,11.25
 tilcara,period_ns,1.25
-tilcara,power_mw,129.162
-tilcara,setup_slack_ns,0.139278
-tilcara,synth_cells,51048
-tilcara,timed_endpoints,50593
-tilcara,wire_length_um,850851
+tilcara,power_mw,128.77
+tilcara,setup_slack_ns,0.098003
+tilcara,synth_cells,51960
+tilcara,timed_endpoints,51486
+tilcara,wire_length_um,905178
 tilcara_b0,bench_cycles_per_initial,220.66
 tilcara_b0,bench_engines,3
-tilcara_b0,cell_area_um2,9841.35
+tilcara_b0,cell_area_um2,9917.94
 tilcara_b0,core_area_um2,54608.5
 tilcara_b0,die_area_um2,55683.9
 tilcara_b0,engine_cycles_per_initial,661.98
-tilcara_b0,excepted_endpoints,4212
+tilcara_b0,excepted_endpoints,4216
 tilcara_b0,exceptions,8
-tilcara_b0,hold_slack_ns,0.008988
+tilcara_b0,hold_slack_ns,0.009391
 tilcara_b0,max_delays_ns,11.2
 tilcara_b0,period_ns,1.2
-tilcara_b0,power_mw,131.657
-tilcara_b0,setup_slack_ns,0.114278
-tilcara_b0,synth_cells,51048
-tilcara_b0,timed_endpoints,50593
-tilcara_b0,wire_length_um,850851
+tilcara_b0,power_mw,131.25
+tilcara_b0,setup_slack_ns,0.073003
+tilcara_b0,synth_cells,51960
+tilcara_b0,timed_endpoints,51486
+tilcara_b0,wire_length_um,905178
 tilcara_c0,bench_cycles_per_initial,220.66
 tilcara_c0,bench_engines,3
 tilcara_c0,cell_area_um2,9841.35
