@@ -6,7 +6,7 @@ Tilcara-QIV is one flat hardened block. The chip carries twelve copies between t
 Revisions
 ---------
 
-Eight revisions are handed off. B0 and C0 are made from A0's routed database by timing ECO rounds alone, with the same RTL and outline, and are timed at shorter core periods. D0 is C0 with two more ``STATUS`` bits (interface document, section Register port), made from C0's routed database by a functional ECO, with C0's outline, pins, macros, power grid and clock, and the same 1.0 ns period. E0 is D0 with spare cells and a revision field that a metal change can set (specification, section E0 revision), made from D0's routed database with D0's function, outline, pins, macros, grid and clock tree. E1 is E0 with ``STATUS`` bit 6 for held verdicts and revision 0x03 (specification, section E1 revision), made from E0's routed database by a change of metal and vias alone, which uses nine of E0's spares. F0 is E1 with revision 0x04 and a clock tree that meets a 60 ps clock-path transition limit at SS (specification, section F0 revision), made from E1's routed database by a clock-tree ECO that adds 26 tree buffers in fill sites. G0 is F0 with the replay window judged on each token's own epoch and revision 0x05 (specification, section G0 revision), made by a new layout of the patched RTL with A0's outline, pins, macros and grid, F0's constraints and a new clock tree. G0 has no spare cells and no metal revision field. The register port and scan shift run at 10 ns in all eight.
+Eight revisions are handed off. A0 is laid out from the RTL with the mended replay window (``ID`` 0x51490113), and B0 is made from A0's routed database by timing ECO rounds alone and timed at 1.2 ns. C0 was made the same way from the A0 database of release 1.6, before the mend, and timed at 1.0 ns. D0 is C0 with two more ``STATUS`` bits (interface document, section Register port), made from C0's routed database by a functional ECO, with C0's outline, pins, macros, power grid and clock, and the same 1.0 ns period. E0 is D0 with spare cells and a revision field that a metal change can set (specification, section E0 revision), made from D0's routed database with D0's function, outline, pins, macros, grid and clock tree. E1 is E0 with ``STATUS`` bit 6 for held verdicts and revision 0x03 (specification, section E1 revision), made from E0's routed database by a change of metal and vias alone, which uses nine of E0's spares. F0 is E1 with revision 0x04 and a clock tree that meets a 60 ps clock-path transition limit at SS (specification, section F0 revision), made from E1's routed database by a clock-tree ECO that adds 26 tree buffers in fill sites. G0 is F0 with the replay window judged on each token's own epoch and revision 0x05 (specification, section G0 revision), made by a new layout of the patched RTL with A0's outline, pins, macros and grid, F0's constraints and a new clock tree. G0 has no spare cells and no metal revision field. C0 to F0 keep the replay window's fault (section Software), and their views are built at commit 04c7a64, from which they came. The register port and scan shift run at 10 ns in all eight.
 
 .. list-table::
    :header-rows: 1
@@ -29,28 +29,28 @@ Eight revisions are handed off. B0 and C0 are made from A0's routed database by 
    * - C0
      - 1 GHz
      - 1.0 ns
-     - timing ECO rounds on A0's routed database (625 cells swapped to SLVT, ``runs/c0_eco.rst``)
-     - ``build/c0/views/``, ``make views-c0``
+     - timing ECO rounds on the A0 database of release 1.6 (625 cells swapped to SLVT, ``runs/c0_eco.rst``)
+     - ``build/c0/views/``, ``make views-c0`` at commit 04c7a64
    * - D0
      - 1 GHz
      - 1.0 ns
      - a functional ECO on C0's routed database (23 cells added, ``runs/d0_eco.rst``)
-     - ``build/d0/views/``, ``make views-d0``
+     - ``build/d0/views/``, ``make views-d0`` at commit 04c7a64
    * - E0
      - 1 GHz
      - 1.0 ns
      - an ECO on D0's routed database (62 spare clusters and the revision field, 768 cells added, ``runs/e0_eco.rst``)
-     - ``build/e0/views/``, ``make views-e0``
+     - ``build/e0/views/``, ``make views-e0`` at commit 04c7a64
    * - E1
      - 1 GHz
      - 1.0 ns
      - a metal-only ECO on E0's routed database (9 spares used, bit 8 of the field moved, no cell added or moved, ``runs/e1_eco.rst``)
-     - ``build/e1/views/``, ``make views-e1``
+     - ``build/e1/views/``, ``make views-e1`` at commit 04c7a64
    * - F0
      - 1 GHz
      - 1.0 ns
      - a clock-tree ECO on E1's routed database (26 tree buffers added, 21 cells swapped to SLVT, the field moved to 0x04, ``runs/f0_eco.rst``)
-     - ``build/f0/views/``, ``make views-f0``
+     - ``build/f0/views/``, ``make views-f0`` at commit 04c7a64
    * - G0
      - 1 GHz
      - 1.0 ns
@@ -126,11 +126,11 @@ Clocks and port budgets
    * - ``clk``
      - 1.25 ns (A0), 1.2 ns (B0), 1.0 ns (C0 to G0)
      - 10 ns
-     - 324 ps, 238 ps and 189 ps, the mean arrival at the registers (sign-off run ``signoff3``; the trees of B0 to E1 are A0's; C0's swaps touched no clock cell, D0 adds two sinks to one leaf, E0's spare flops are no sinks, and E1 adds one sink to one leaf); on F0 359 ps, 264 ps and 211 ps, about one and a half buffer stages more (``runs/f0_eco.rst``)
+     - 320 ps, 236 ps and 188 ps, the mean arrival at the registers of the mended A0 and of B0, which keeps its tree (layout run ``mend-a0``); 324 ps, 238 ps and 189 ps on the A0 of release 1.6, whose tree C0 to E1 keep (C0's swaps touched no clock cell, D0 adds two sinks to one leaf, E0's spare flops are no sinks, and E1 adds one sink to one leaf); on F0 359 ps, 264 ps and 211 ps, about one and a half buffer stages more (``runs/f0_eco.rst``)
    * - ``reg_clk``
      - 10 ns
      - 10 ns
-     - 93 ps, 66 ps and 50 ps (``signoff3``)
+     - 91 ps, 64 ps and 49 ps at the register port's registers (sign-off run ``signoff12-a0``)
 
 The two clocks are asynchronous to each other. Every crossing is synchronized inside the block. The block's SDC adds 30 ps of setup and 8 ps of hold uncertainty and 5% of on-chip variation, and puts a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load on every port. F0's and G0's SDC also bound every clock-path transition at 60 ps at every corner. That limit covers the block's own tree from its clock ports' first cells on, and it assumes the transition that a ``BUFx2_ASAP7_75t_L`` gives at each clock port, which left those cells at 48.7 ps at SS on F0 (``clkbuf_0_reg_clk/A``; ``clkbuf_0_clk/A`` 43.9 ps). The chip must drive ``clk`` and ``reg_clk`` at least that fast at the block's pins, and a slower edge there must be timed with the block's views before it is accepted.
 
@@ -214,7 +214,7 @@ After a core reset (``STATUS`` bit 0 reads 1), software sets ``TIME``, ``LIFETIM
 
 For every later advance from epoch ``E``, software first installs a fresh key of epoch ``E + 1`` in slot ``(E + 1) mod 16``, gives it to the egress, and writes ``COMMAND`` only while ``STATUS`` bit 2 is low. After the advance, the retired slot ``(E - 1) mod 16`` gets no new use until its next epoch, when it receives a fresh key; reusing a key of sixteen epochs before would let an old token be forwarded as new.
 
-On A0 to F0 the decision judges a token by its key slot alone, against the low four bits of the live epoch, so a token whose token check and decision straddle the advance into its slot's next epoch, sixteen epochs on, is forwarded as new even when it was forwarded before. Three inputs reach this: the egress holds the verdict port while sixteen advances complete, a ``LIFETIME`` of several epochs lets a token pass its check under a key sixteen epochs old just before its slot is re-keyed and becomes current, and an HKDF backlog delays a decision across sixteen short epochs. Software that drives these revisions must therefore install a new key into the retired slot right after each advance and let fewer than 14 advances complete while an Initial is in the block (rules 7 and 9 of the protocol models' document). G0 judges the window on the epoch of the key under which the token's tag passed and needs neither rule. Software installs a key only while ``STATUS`` bit 3 is low, and only into a slot that is invalid or belongs to no live epoch, and must not write ``KEY_DATA0`` to ``3`` while an install is busy.
+On A0 and B0 of release 1.6 and earlier (``ID`` 0x51490103) and on C0 to F0 the decision judges a token by its key slot alone, against the low four bits of the live epoch, so a token whose token check and decision straddle the advance into its slot's next epoch, sixteen epochs on, is forwarded as new even when it was forwarded before. Three inputs reach this: the egress holds the verdict port while sixteen advances complete, a ``LIFETIME`` of several epochs lets a token pass its check under a key sixteen epochs old just before its slot is re-keyed and becomes current, and an HKDF backlog delays a decision across sixteen short epochs. Software that drives these revisions must therefore install a new key into the retired slot right after each advance and let fewer than 14 advances complete while an Initial is in the block (rules 7 and 9 of the protocol models' document). The A0 and B0 whose ``ID`` reads 0x51490113, and G0, judge the window on the epoch of the key under which the token's tag passed and need neither rule. A driver tells them from the others by ``ID`` bits 7:4 reading 1 or bits 15:8 reading 0x05 or more. Software installs a key only while ``STATUS`` bit 3 is low, and only into a slot that is invalid or belongs to no live epoch, and must not write ``KEY_DATA0`` to ``3`` while an install is busy.
 
 On D0 (``ID`` bits 15:8 read 0x02) software can tell whether a ``COMMAND`` or ``KEY_INSTALL`` write was ignored, and need not wait before each write to be sure of it. After the write's ``reg_ack`` it reads ``STATUS``. The bit of a refused write is set one ``clk`` cycle after the write is performed at the latest, long before ``reg_ack`` reaches the master, so that read already shows it. Bit 4 set means that no advance was started: software writes 0x00000010 to ``STATUS``, waits for bits 1 and 2 to clear, and writes ``COMMAND`` again. Bit 5 set means that the slot named by the write keeps its old key and valid bit: software writes 0x00000020 to ``STATUS``, waits for bit 3 to clear, and writes ``KEY_INSTALL`` again, with ``KEY_DATA0`` to ``3`` written again if they have changed. A write that a reset cut may have been performed or not, and a core reset clears both bits, so after a reset software takes ``EPOCH`` and ``KEY_VALID`` as the truth and repeats what they show missing. A driver that also serves A0, B0 or C0 reads ``ID`` first, because there bits 4 and 5 always read 0, and keeps the waits above.
 
@@ -236,9 +236,9 @@ Power and supply
    * - revision
      - power on the workload
    * - A0
-     - 129.2 mW at 800 MHz (sign-off run ``signoff3``); static IR drop 1.11% (VSS), 0.84% (VDD)
+     - 128.8 mW at 800 MHz (sign-off run ``signoff12-a0``); static IR drop 1.11% (VSS), 0.84% (VDD)
    * - B0
-     - 131.7 mW at 833 MHz (sign-off run ``signoff4-b0``); static IR drop 1.13% (VSS), 0.85% (VDD)
+     - 131.2 mW at 833 MHz (sign-off run ``signoff12-b0``); static IR drop 1.13% (VSS), 0.85% (VDD)
    * - C0
      - 144.2 mW at 1 GHz (sign-off run ``signoff5-c0``); static IR drop 1.22% (VSS), 0.93% (VDD)
    * - D0

@@ -315,7 +315,7 @@ Every packet that reaches the decision stage (all but those dropped for reasons 
 Replay filter and epochs
 ------------------------
 
-The live epoch is a 16-bit number ``E``. Tokens of epoch ``E`` are accepted, and so are tokens of ``E - 1`` while the previous epoch is live. The decision compares the token's whole epoch with ``E`` and ``E - 1``, so a token of ``E + 1`` that passed its check before an advance is accepted after it. A0 to F0 compare only the token's key slot with the low four bits of ``E``, and a token whose check and decision straddle the advance into its slot's next epoch, sixteen epochs on, is accepted there as current (integration notes, section Software). The filter has one bank for each parity of the epoch, and the token's key slot bit 0 selects it. A bank is four tables of 16,384 bits. The token's tag, taken as a 128-bit big-endian number ``T``, gives one bit in each table: table ``i`` (0 to 3) uses row ``T[14i+13:14i+6]`` and bit ``T[14i+5:14i]``. A token is in the filter when all four bits are set. A forwarded new token sets them and counts one insertion for its bank.
+The live epoch is a 16-bit number ``E``. Tokens of epoch ``E`` are accepted, and so are tokens of ``E - 1`` while the previous epoch is live. The decision compares the token's whole epoch with ``E`` and ``E - 1``, so a token of ``E + 1`` that passed its check before an advance is accepted after it. A0 and B0 of release 1.6 and earlier (``ID`` 0x51490103) and C0 to F0 compare only the token's key slot with the low four bits of ``E``, and a token whose check and decision straddle the advance into its slot's next epoch, sixteen epochs on, is accepted there as current (integration notes, section Software). A0 and B0 whose ``ID`` reads 0x51490113, and G0, compare the whole epoch. The filter has one bank for each parity of the epoch, and the token's key slot bit 0 selects it. A bank is four tables of 16,384 bits. The token's tag, taken as a 128-bit big-endian number ``T``, gives one bit in each table: table ``i`` (0 to 3) uses row ``T[14i+13:14i+6]`` and bit ``T[14i+5:14i]``. A token is in the filter when all four bits are set. A forwarded new token sets them and counts one insertion for its bank.
 
 Software advances the epoch by writing ``COMMAND``. The block then retires the previous epoch, so that its tokens get ``EPOCH``, clears that epoch's bank with its insertion count (256 cycles, one more for each insertion into the other bank meanwhile, so at most 384; ``STATUS`` shows it busy), and then makes ``E + 1`` current and ``E`` the live previous epoch. Each step takes effect between two decisions. Retries carry epoch ``E`` until the last step. A write to ``COMMAND`` with bit 0 set while an advance or the clear after reset is busy is ignored. On D0 the ignored write also sets ``STATUS`` bit 4, one ``clk`` cycle after the write is performed, so software can tell it from an advance that was started.
 
@@ -339,8 +339,8 @@ The register port is a four-phase handshake synchronous to ``reg_clk``. The mast
    * - 0x00
      - ``ID``
      - read
-     - 0x51490103 on A0 to C0, 0x51490203 on D0 and E0, 0x51490303 on E1, 0x51490403 on F0, 0x51490503 on G0 (three engines)
-     - bits 15:8 give the revision (0x01, 0x02 on D0 and E0, 0x03 on E1, 0x04 on F0 and 0x05 on G0, which a metal change can set on E0 to F0), bits 3:0 the number of HKDF engines
+     - 0x51490113 on A0 and B0 with the mended replay window, 0x51490103 on A0 and B0 of release 1.6 and earlier and on C0, 0x51490203 on D0 and E0, 0x51490303 on E1, 0x51490403 on F0, 0x51490503 on G0 (three engines)
+     - bits 15:8 give the revision (0x01 on A0 to C0, 0x02 on D0 and E0, 0x03 on E1, 0x04 on F0 and 0x05 on G0, which a metal change can set on E0 to F0), bits 7:4 read 1 on the A0 and B0 with the mended replay window and 0 elsewhere, bits 3:0 give the number of HKDF engines
    * - 0x01
      - ``STATUS``
      - read, write 1 to clear bits 0, 4, 5 and 6

@@ -59,7 +59,7 @@ Units
   * HKDF jobs to engine ``k``: ``hkdf_job_valid[k]``, ``hkdf_job_ready[k]``, shared ``hkdf_job_slot[5:0]``, ``hkdf_job_v2``, ``hkdf_job_dcid[159:0]``, ``hkdf_job_dcid_length[4:0]``. The oldest job goes to the lowest-numbered engine that is ready.
   * keys from engine ``k``: ``key_valid[k]``, ``key_ready[k]``, ``key_slot[k][5:0]``, ``key_value[k][127:0]``. The store reads the slot's row and passes the job on to the unmask engine.
   * to ``header_unmask``: ``unmask_valid``, ``unmask_ready``, ``unmask_slot[5:0]``, ``unmask_key[127:0]``, ``unmask_sample[127:0]``, ``unmask_first_byte[7:0]``, ``unmask_length[15:0]``.
-  * to ``token_check``: ``token_job_valid``, ``token_job_ready``, ``token_job_slot[5:0]``, ``token_job_ours``, ``token_job_unchecked``, ``token_job_address[127:0]``, ``token_job_port[15:0]``, ``token_job_token[191:0]``, ``token_job_dcid[159:0]``, ``token_job_dcid_length[4:0]``.
+  * to ``token_check``: ``token_job_valid``, ``token_job_ready``, ``token_job_slot[5:0]``, ``token_job_ours``, ``token_job_unchecked``, ``token_job_address[127:0]``, ``token_job_port[15:0]``, ``token_job_token[191:0]``, ``token_job_dcid[159:0]``, ``token_job_dcid_length[4:0]``; back: ``epoch_write``, ``epoch_write_high[11:0]``, answered by ``epoch_write_ready``. The store reads the token's row from macro 2 and writes it back in the next cycle with the key's epoch in bits 731:720, a parser write in that cycle taking the port first.
   * from ``verdict_queue``: ``row_request_valid``, ``row_request_ready``, ``row_request_slot[5:0]``; back: ``row_valid`` (pulse) with ``row_data[1023:0]``. Also ``free_push`` (pulse) with ``free_push_slot[5:0]``.
 
 ``hkdf_engine`` (``u_engine[k]``, with ``sha256_core``)
@@ -75,20 +75,20 @@ Units
   * ``header_valid`` (pulse), ``header_slot[5:0]``, ``header_code[1:0]``, ``header_pn_length[1:0]`` (length minus one), to ``verdict_queue``
 
 ``token_check``
-  AES-128 CMAC over the 48-byte message under the key slot's round keys, read from one ``sram_256x128`` (slot ``s`` uses rows ``16s`` to ``16s+10`` for round keys 0 to 10 and row ``16s+11`` for subkey K1). The round key is read in the first cycle of a round and registered for the key add in the second. It also checks the key slot's valid flag and the issue time, and performs key installs. A job that is not ours or is unchecked gives its result in a few cycles.
+  AES-128 CMAC over the 48-byte message under the key slot's round keys, read from one ``sram_256x128`` (slot ``s`` uses rows ``16s`` to ``16s+10`` for round keys 0 to 10 and row ``16s+11`` for subkey K1). The round key is read in the first cycle of a round and registered for the key add in the second. It also checks the key slot's valid flag and the issue time, and performs key installs. Each slot keeps the high twelve bits of its key's epoch, and the report waits until the context store has written them into the job's row. A job that is not ours or is unchecked gives its result in a few cycles.
 
   * job from ``context_store`` as above
   * ``token_valid`` (pulse), ``token_slot[5:0]``, ``token_code[2:0]``, to ``verdict_queue``
-  * from ``register_port``: ``time_now[31:0]``, ``lifetime[31:0]``, ``install_start`` (pulse), ``install_slot[3:0]``, ``install_key[127:0]``; to it: ``install_busy``, ``key_valid[15:0]``
+  * from ``register_port``: ``time_now[31:0]``, ``lifetime[31:0]``, ``epoch[15:0]`` (from ``rate_limiter``), ``install_start`` (pulse), ``install_slot[3:0]``, ``install_key[127:0]``; to it: ``install_busy``, ``key_valid[15:0]``
 
 ``verdict_queue``
   Collects each slot's header and token results in flops. Once a slot has both (or the token result says unchecked), it reads the slot's row and sends a decision request. It queues the decision's verdict and the parser's early verdicts, drives the verdict port and frees the slot.
 
-  * decision request to ``rate_limiter``: ``decide_valid``, ``decide_ready``, ``decide_handle[15:0]``, ``decide_bucket[10:0]``, ``decide_v2``, ``decide_header_code[1:0]``, ``decide_pn_length[1:0]``, ``decide_token_code[2:0]``, ``decide_key_slot[3:0]``, ``decide_tag[127:0]``; a header code is ignored when the token code is ``TOKEN_UNCHECKED``
+  * decision request to ``rate_limiter``: ``decide_valid``, ``decide_ready``, ``decide_handle[15:0]``, ``decide_bucket[10:0]``, ``decide_v2``, ``decide_header_code[1:0]``, ``decide_pn_length[1:0]``, ``decide_token_code[2:0]``, ``decide_key_slot[3:0]``, ``decide_key_epoch_high[11:0]``, ``decide_tag[127:0]``; a header code is ignored when the token code is ``TOKEN_UNCHECKED``
   * ``decided_valid`` (pulse) with ``decided_verdict[63:0]`` from ``rate_limiter``; ``decide_ready`` is low unless the queue has room for it
 
 ``rate_limiter`` (decision stage)
-  Takes one request at a time. It builds drop verdicts for header and token failures without touching memory. Otherwise it reads the bucket (eight ``sram_256x64``, bucket ``b`` in macro ``b[10:8]``, row ``b[7:0]``) and, for a valid token in the epoch window, probes the token's bank in the same cycle, decides, and writes both back before it takes the next request. It holds the epoch register and runs the epoch advance, and clears its memories after reset (``init_busy``).
+  Takes one request at a time. It builds drop verdicts for header and token failures without touching memory. Otherwise it reads the bucket (eight ``sram_256x64``, bucket ``b`` in macro ``b[10:8]``, row ``b[7:0]``) and, for a valid token whose whole epoch is ``E``, or ``E - 1`` while that is live, probes the token's bank in the same cycle, decides, and writes both back before it takes the next request. It holds the epoch register and runs the epoch advance, and clears its memories after reset (``init_busy``).
 
   * from ``register_port``: ``time_now[31:0]``, ``retry_credit[15:0]``, ``repeat_credit[15:0]``, ``advance_start`` (pulse); to it: ``epoch[15:0]``, ``previous_live``, ``advance_busy``, ``init_busy``
   * to ``replay_filter``: ``probe`` (pulse), ``probe_bank``, ``probe_tag[55:0]``; ``probe_hit`` one cycle after the probe; ``insert`` (pulse, in the cycle after ``probe_hit``) sets the four bits of the last probe; ``clear_start`` (pulse), ``clear_bank``, ``clear_busy``

@@ -166,9 +166,9 @@ These are the decisions that the models rest on. Rules 1 to 5 concern the block 
 4. The clear after reset writes every bucket with zero credits and refill epoch 0xFFFF, which is ``E - 1``. A bucket left untouched for a multiple of 65,536 epochs keeps its old credits through that one epoch, and a bucket untouched from a core reset until epoch 0xFFFF has no credit in that epoch. We accept both.
 5. ``KEY_INSTALL`` is performed only if all four ``KEY_DATA`` words were written since the last core reset, and is ignored otherwise (counterexample 2). The interface specification took a wider fix instead: a register request that is open while either reset is asserted is acknowledged without being performed. That also covers a ``STATUS`` clear cut by a reset. The model still implements rule 5, not the adopted rule, so the adopted rule is covered by the testbench and the register port's unit test, not by this model.
 6. Software writes ``COMMAND`` only while ``STATUS`` bit 2 is low and ``KEY_VALID`` shows slot ``(E + 1) mod 16`` valid.
-7. After each advance, software installs a new key into the slot of the epoch that the advance retired, ``(E - 2) mod 16`` with the new ``E``, before the next advance. At every ``COMMAND`` each slot outside the window is then invalid or holds a key that no epoch has used. A0 to F0 need this rule. G0 judges the window on the epoch of the key under which the token's tag passed, so a token checked under an old key gets ``EPOCH`` whatever slot it names, and the rule only keeps old keys out of use.
+7. After each advance, software installs a new key into the slot of the epoch that the advance retired, ``(E - 2) mod 16`` with the new ``E``, before the next advance. At every ``COMMAND`` each slot outside the window is then invalid or holds a key that no epoch has used. A0 and B0 of release 1.6 and earlier (``ID`` 0x51490103) and C0 to F0 need this rule. The A0 and B0 whose ``ID`` reads 0x51490113, and G0, judge the window on the epoch of the key under which the token's tag passed, so a token checked under an old key gets ``EPOCH`` whatever slot it names, and the rule only keeps old keys out of use.
 8. Software writes ``KEY_INSTALL`` only while ``STATUS`` bit 3 is low, and only for a slot that is invalid or belongs to no live epoch. Slot ``E + 1`` counts as live while an advance is busy. After a core reset it installs slot 0 first.
-9. Fewer than 14 advances complete while an Initial is in the block, including any time that it waits for the verdict port. With epochs of 1.2 ms or more this holds unless the egress stalls the verdict port for about 17 ms. A0 to F0 need this rule, and G0 does not, since its decision compares the token's whole epoch.
+9. Fewer than 14 advances complete while an Initial is in the block, including any time that it waits for the verdict port. With epochs of 1.2 ms or more this holds unless the egress stalls the verdict port for about 17 ms. The earlier A0 and B0 and C0 to F0 need this rule, and the mended A0 and B0 and G0 do not, since their decision compares the token's whole epoch.
 10. After a core reset, the credit registers read 0 and every slot is invalid, so Retries issued before software has written the credits and installed slot 0 are refused or useless. Software writes ``RETRY_CREDIT`` and ``REPEAT_CREDIT``, installs slots 0 and 1, and advances the epoch once, before it relies on the limits. This rule follows from the refill rule and was not found by the models.
 
 The interface specification already says that the window is checked in the cycle that reads the bank, that the steps come in the order retire, clear, switch, and that a token decided before the retire step is judged against the bank as it was. The models confirm these rules.
@@ -183,11 +183,11 @@ Each counterexample is kept as a variant in ``run_models.sh``. The test that cov
 2. Key install cut by a core reset (variant ``install_from_reset_data``). Software writes ``KEY_DATA`` and then ``KEY_INSTALL``, and a core reset comes while the install request is open. As the interface specification read then, the request was performed after the reset from the reset value of ``KEY_DATA``, and the slot becomes valid with an all-zero key, so anyone can mint tokens for it. The checker reported "a valid key slot holds a key that software wrote".
    Test: write ``KEY_DATA0`` to ``KEY_DATA3`` and start a ``KEY_INSTALL`` write for slot 0. Pull ``rst_n`` low for 40 ns before ``reg_ack`` rises, keep ``reg_req`` high, release and wait for ``reg_ack``. Expected under the adopted rule: the request is acknowledged without being performed, ``KEY_VALID`` reads 0, and a token of slot 0 tagged under the all-zero key gets ``KEY`` (9). Under the earlier rule, ``KEY_VALID`` bit 0 was set and that token was forwarded ``TOKEN_NEW``.
 3. A slot reused without a new key (variant ``no_rekey``). A token of epoch 0 is checked and forwarded again as new once slot 0 is current again, because the bank was cleared and the key is still the old one.
-   Test: get T0 in epoch 0. Advance 16 times, installing a new key into slots 1 to 15 and never into slot 0, and send T0 in epoch 16. Expected on A0 to F0: ``TOKEN_NEW`` (0), which is why rule 7 is needed there. Expected on G0: ``EPOCH`` (12), which G0's ``memories`` run checks. With rule 7, slot 0 gets a new key after the advance to epoch 2, and T0 gets ``TAG`` (10) from then on.
+   Test: get T0 in epoch 0. Advance 16 times, installing a new key into slots 1 to 15 and never into slot 0, and send T0 in epoch 16. Expected on the earlier A0 and B0 and on C0 to F0: ``TOKEN_NEW`` (0), which is why rule 7 is needed there. Expected on the mended A0 and B0 and on G0: ``EPOCH`` (12), which the ``memories`` run checks. With rule 7, slot 0 gets a new key after the advance to epoch 2, and T0 gets ``TAG`` (10) from then on.
 4. A slot re-keyed only just before its reuse (variant ``rekey_just_before_reuse``). A token of epoch 0 is checked in epoch 15, when slot 0 still holds its old key, then slot 0 gets a new key and the advance to epoch 16 follows, and then the token is decided and forwarded.
-   Test: get T0 in epoch 0 and advance to epoch 15 without re-keying slot 0. Stall ``verdict_ready`` as in test 1, send T0, install a new key into slot 0, advance to epoch 16 and release. Expected on A0 to F0: ``TOKEN_NEW`` (0), because the check used the old key as the register port section says and slot 0 is current at the decision. Expected on G0: ``EPOCH`` (12), because T0 passed under the key of epoch 0. Sent once more after the release, T0 gets ``TAG`` (10). G0's testbench runs this case as ``epoch_lifetime``, without the stall.
+   Test: get T0 in epoch 0 and advance to epoch 15 without re-keying slot 0. Stall ``verdict_ready`` as in test 1, send T0, install a new key into slot 0, advance to epoch 16 and release. Expected on the earlier A0 and B0 and on C0 to F0: ``TOKEN_NEW`` (0), because the check used the old key as the register port section says and slot 0 is current at the decision. Expected on the mended A0 and B0 and on G0: ``EPOCH`` (12), because T0 passed under the key of epoch 0. Sent once more after the release, T0 gets ``TAG`` (10). The testbench runs this case as ``epoch_lifetime``, without the stall.
 5. A packet held for many epochs (variant ``long_dwell``). Even with rule 7, a token checked before its slot is re-keyed is forwarded if its decision waits until the slot is current again.
-   Test: get T1 in epoch 1 and send it in epoch 1 with the verdict port stalled as in test 1. Advance 16 times while it waits, following rule 7, and release. Expected on A0 to F0: ``TOKEN_NEW`` (0), and rule 9 keeps this out of operation. Expected on G0: ``EPOCH`` (12). G0's testbench runs this case as ``epoch_stall``.
+   Test: get T1 in epoch 1 and send it in epoch 1 with the verdict port stalled as in test 1. Advance 16 times while it waits, following rule 7, and release. Expected on the earlier A0 and B0 and on C0 to F0: ``TOKEN_NEW`` (0), and rule 9 keeps this out of operation. Expected on the mended A0 and B0 and on G0: ``EPOCH`` (12). The testbench runs this case as ``epoch_stall``.
 6. ``COMMAND`` written while an advance was busy (variant ``command_while_busy``). The second write reached the core after the first advance had ended, so it started a second advance into slot 2, which had no key. The checker reported "Retry under a key slot with no valid key".
    Test: with no key in slot 2, write ``COMMAND`` twice, the second after ``STATUS`` bit 2 has fallen. Expected: ``EPOCH`` reads 2, a tokenless Initial gets ``RETRY`` (2) with key slot 2, and its token gets ``KEY`` (9). A second write while bit 2 is high is ignored and ``EPOCH`` reads 1.
 7. The current slot installed twice. While writing the model, a second ``KEY_INSTALL`` for slot 0 was issued while the first was busy and reached the core after it had ended, so slot 0 went invalid again and a Retry was issued under it. This led to rule 8.

@@ -3,7 +3,7 @@ Tilcara-QIV specification
 
 Tilcara-QIV is the QUIC Initial-packet retry validator of the DDoS scrubbing ASIC. For each long-header Initial it proves that the header is a well-formed, correctly protected Initial, checks our Retry token when the packet carries one, and limits the Retries and repeated tokens that each address prefix receives. It answers with a 64-bit verdict: forward, drop or Retry. A 576-bit bus from the flow meter to the egress scheduler passes through the block in exactly two cycles.
 
-The block is closed in ASAP7 at 800 MHz (revision A0) and taken to 833 MHz (B0) and 1 GHz (C0) by timing ECO on the routed A0 database. Revision D0 adds two status bits to C0 by a functional ECO on C0's routed database, E0 adds to D0 spare cells and a revision field that metal can set, with no change of function, E1 adds a status bit for held verdicts to E0 in metal alone, F0 gives E1 a clock tree that meets a 60 ps clock-path transition limit at SS, and G0 mends the replay window of A0 to F0 in a new layout of the patched RTL. The ports and registers are specified in the interface document, and the units and their signals in the units document. The integration notes list what the neighbours must do.
+The block is closed in ASAP7 at 800 MHz (revision A0) and taken to 833 MHz (B0) by timing ECO on the routed A0 database. C0 (1 GHz) was made the same way from the A0 database of release 1.6, before the mend of the replay window, which A0 and B0 now carry (section RTL freeze). Revision D0 adds two status bits to C0 by a functional ECO on C0's routed database, E0 adds to D0 spare cells and a revision field that metal can set, with no change of function, E1 adds a status bit for held verdicts to E0 in metal alone, F0 gives E1 a clock tree that meets a 60 ps clock-path transition limit at SS, and G0 gives F0's function the mended replay window in a new layout of the patched RTL. C0 to F0 keep the window's fault. The ports and registers are specified in the interface document, and the units and their signals in the units document. The integration notes list what the neighbours must do.
 
 Operation
 ---------
@@ -43,7 +43,7 @@ Decision stage
 
 The decision stage takes one packet at a time. A bucket has two credits, the epoch of its last refill and the epoch of the last Retry issued to it. The credits are refilled once per epoch, on the first access after the epoch has changed, because the refill epoch is kept apart from the Retry stamp. A bucket that kept only the Retry stamp would be refilled on every access by a replay in an epoch in which no Retry was issued, and a replayed token would never run out of credit.
 
-The epoch window is checked in the cycle in which the bank is read, against the live epoch register, so a token of an epoch that was retired after its token check is still refused. The token's epoch is that of the key under which its tag passed. Each key slot keeps the epoch that its key belongs to, the first epoch from the install's completion on whose low four bits are the slot, and the token check writes the token's epoch into the packet's context row, where the decision stage reads it (G0). A0 to F0 compare only the token's key slot with the low four bits of ``E``, so a token whose check and decision straddle the advance into its slot's next epoch, sixteen epochs on, is taken as current (section G0 revision).
+The epoch window is checked in the cycle in which the bank is read, against the live epoch register, so a token of an epoch that was retired after its token check is still refused. The token's epoch is that of the key under which its tag passed. Each key slot keeps the high twelve bits of the epoch that its key belongs to, the first epoch from the install's completion on whose low four bits are the slot. The token check reports the epoch of the key under which it ran by writing it into the packet's context row (bits 731:720), and the verdict queue reads it with the row at the decision. The decision stage compares it in full with ``E``, and with ``E - 1`` while the previous epoch is live. The context macros have no write mask, so the token check's report reads the token's macro row and writes it back in the next cycle with the epoch beside it. A parser write in that cycle wins, and the row is read again. Each report thus takes two cycles of the context store's port, which leaves the workload at 220.66 cycles per Initial. A table of the 64 contexts' epochs in flops was tried first. It added about 3,000 cells to the verdict queue, and the global routes overflowed on about 1,300 gcell edges at A0's outline. A0 and B0 of release 1.6 and earlier and C0 to F0 compare only the token's key slot with the low four bits of ``E``, so a token whose check and decision straddle the advance into its slot's next epoch, sixteen epochs on, is taken as current (section RTL freeze).
 
 Replay filter capacity
 ----------------------
@@ -128,9 +128,11 @@ The outline is frozen with the RTL:
 RTL freeze
 ----------
 
-The RTL is frozen at commit ecb7cfb, the last commit that changed ``rtl/`` or ``models/``. The first full pass, the whole sign-off runs and the mutant analysis called for no further RTL change: timing holds at 1.2 ns, and the netlist-form failures were in the testbench. From here on an RTL change needs a reason from a run report, a review finding or a failing test, and the B0 rounds change only the routed database.
+The RTL was frozen at commit ecb7cfb. The first full pass, the whole sign-off runs and the mutant analysis called for no further RTL change: timing held at 1.2 ns, and the netlist-form failures were in the testbench. From there on an RTL change needs a reason from a run report, a review finding or a failing test, and the B0 rounds change only the routed database.
 
-Revision D0 is the one RTL change after the freeze. Its reason is a weakness of the released interface: software could not tell whether a write to ``COMMAND`` or ``KEY_INSTALL`` that met a busy operation had been performed or ignored (interface document, sections Register port and Replay filter and epochs), and the testbench had to accept either outcome. A driver needs to know, so that it can write again. The released RTL stays frozen as it is. D0's change is a patch to a copy (section D0 revision).
+The mend of the replay window is the one change to the released RTL since the freeze. Up to release 1.6 the decision judged the window from the token's key slot and the low four bits of the live epoch. Nothing carried a token's full epoch from its token check to its decision, and the lifetime is checked only at the token check. When the two straddle the advance into the slot's next epoch, sixteen epochs on, a token that is sixteen epochs old is judged current, and its bank was cleared at that advance, so a token that was forwarded as new is forwarded as new again. Every input that the interface allows can reach this: an egress that holds the verdict port through sixteen advances, a ``LIFETIME`` of many epochs with a slot re-keyed late as the integration notes allow, or an HKDF backlog behind short epochs. The protocol models' counterexamples 4 and 5 show the first two. The mend (section Decision stage) sets ``ID`` bits 7:4 to 1, so ``ID`` reads 0x51490113. A0 and B0 are laid out again from the mended RTL. C0 to F0 are made from the A0 database of release 1.6 and keep the fault, and their scripts and patches run at commit 04c7a64. The testbench's ``advance`` run goes on, after a core reset each, with the three inputs of the fault (``epoch_stall``, ``epoch_lifetime`` and ``epoch_backlog``) and with a token of epoch 1,031, and each of those runs also stands alone. On the RTL from before the mend these runs and ``memories`` fail with the copy forwarded as new (``make window-unmended``). The ``memories`` run expects ``EPOCH`` for a token of epoch 0 in epoch 16 under its old key.
+
+Revision D0 is the one RTL change after the freeze. Its reason is a weakness of the released interface: software could not tell whether a write to ``COMMAND`` or ``KEY_INSTALL`` that met a busy operation had been performed or ignored (interface document, sections Register port and Replay filter and epochs), and the testbench had to accept either outcome. A driver needs to know, so that it can write again. D0's change is a patch to a copy of the RTL of that time (section D0 revision).
 
 Revision E0 changes no function and has no RTL, model or testbench change. D0's functional ECO had to use every layer, because the layout had no spare cells (``runs/d0_eco.rst``). Once a base has been taped out, a late change must be possible in the metal and via masks alone, so E0 adds spare cells and a revision field that a metal change can set (section E0 revision).
 
@@ -252,7 +254,7 @@ Each bit is set where the refusal is decided, from that very term and in that cy
 
 D0 is built as a block owner builds a change late before tapeout:
 
-* The released RTL, testbench, model and scripts are not edited, so that ``make`` rebuilds A0, B0 and C0 exactly. D0's changes to the RTL, model and testbench are the patches ``eco/d0/rtl.patch``, ``model.patch`` and ``tb.patch``, which ``make d0-src`` applies to a copy in ``build/d0/src``. D0's design file (``eco/d0/design.json``), synthesis and sign-off configuration (``signoff/tilcara_d0.toml``) name that copy.
+* D0's changes to the RTL, model and testbench are the patches ``eco/d0/rtl.patch``, ``model.patch`` and ``tb.patch``, which ``make d0-src`` applies to a copy of the sources of release 1.6 (commit 04c7a64) in ``build/d0/src``. D0's design file (``eco/d0/design.json``), synthesis and sign-off configuration (``signoff/tilcara_d0.toml``) name that copy.
 * D0's synthesis, with A0's script, is a reference only: the layout is C0's routed database (run ``c0round1``) with a patch of 21 gates and the two scan flops, written by hand from the difference between C0's logic and D0's RTL (``eco/d0/round1.tcl``). The patch reads C0's nets for the write enable and the address decode, and it changes the next state of four read-data bits (4, 5, 8 and 9) by a gate in front of each flop's D pin. The layout has no spare cells, so the change uses every layer. The new cells take free sites next to the register block in the place of fill, and no placed cell of C0 moves. The flops take the clock and scan enable of ``u_regs.reset_seen``, an ungated ``clk`` leaf of the register block's core side.
 * Each new flop goes after its nearest neighbour into a different ``clk`` chain of 746 flops, so that chains 0 to 14 stay within one flop of each other (746 or 747), and the stitch record is written again in its usual form for the scan-shift script.
 * The round's netlist is proved equal to D0's synthesis register by register, with ``scan_en`` at 0, and D0 is signed off at 1.0 ns like C0, with ``[frozen]`` against C0's final DEF keeping pins, pin order, outline, placement and the M8 and M9 wires.
@@ -425,10 +427,6 @@ F0 is signed off at 1.0 ns with F0's constraints and ``[frozen]`` against E1's f
 G0 revision
 -----------
 
-Revision G0 is F0's function with the replay window judged on each token's whole epoch, and ``ID`` bits 15:8 at 0x05, so ``ID`` reads 0x51490503. A0 to F0 decide the window from the token's key slot and the low four bits of the live epoch. Nothing carries a token's full epoch from its token check to its decision, and the lifetime is checked only at the token check. When the two straddle the advance into the slot's next epoch, sixteen epochs on, a token that is sixteen epochs old is judged current, and its bank was cleared at that advance, so a token that was forwarded as new is forwarded as new again. Every input that the interface allows can reach this: an egress that holds the verdict port through sixteen advances, a ``LIFETIME`` of many epochs with a slot re-keyed late as the integration notes allow, or an HKDF backlog behind short epochs. The protocol models' counterexamples 4 and 5 show the first two.
-
-G0 keeps for each key slot the high twelve bits of the epoch that its key belongs to, taken when the install completes. The token check reports the epoch of the key under which it ran by writing it into the packet's context row (bits 731:720, free until now), and the verdict queue reads it with the row at the decision. The decision stage compares it in full with ``E``, and with ``E - 1`` while the previous epoch is live. The context macros have no write mask, so the token check's report reads the token's macro row and writes it back in the next cycle with the epoch beside it. A parser write in that cycle wins, and the row is read again. Each report thus takes two cycles of the context store's port, which leaves the workload at 220.66 cycles per Initial. A table of the 64 contexts' epochs in flops was tried first. It added about 3,000 cells to the verdict queue, and the global routes overflowed on about 1,300 gcell edges at A0's outline.
-
-The RTL, model and testbench patches are ``eco/g0/rtl.patch``, ``model.patch`` and ``tb.patch``, applied after D0's, E1's and F0's by ``make g0-src``. The testbench's ``advance`` run goes on, after a core reset each, with the three inputs of the fault (``epoch_stall``, ``epoch_lifetime`` and ``epoch_backlog``) and with a token of epoch 1,031, and each of those runs also stands alone. On F0's RTL each fails with the copy forwarded as new (``make g0-bench-unmended``). The ``memories`` run expected a token of epoch 0 to be new again in epoch 16 under its old key, and now expects ``EPOCH`` there.
+Revision G0 is F0's function with the mended replay window of section Decision stage, and ``ID`` bits 15:8 at 0x05, so ``ID`` reads 0x51490503. G0's patches (``eco/g0/rtl.patch``, ``model.patch`` and ``tb.patch``) take the mended sources to G0's, with D0's, E1's and F0's changes in them, and ``make g0-src`` applies them to a copy.
 
 G0 is a new layout of the patched RTL, made by the flow of A0 in a folder of its own (``eco/g0.mk``). It keeps A0's outline, macros and power grid. Its tree has no wire longer than 100 um between two of its cells, and its global routes end about 710 gcell edges over the derated capacity, inside the range that A0's trials gave, and route clean. C0's timing round then takes it to 1.0 ns with SLVT swaps, and F0's clock-tree steps add tree buffers until every clock pin meets F0's 60 ps limit at SS, TT and FF. G0 is signed off at 1.0 ns with F0's constraints. It has no spare clusters and no metal revision field, since E0's field is built on nets that D0's patch made by hand, so ``ID`` bits 15:8 are set in the RTL. The figures are in ``runs/g0_eco.rst``.
