@@ -457,7 +457,7 @@ module model_tb;
     handle = 16'h0100;
 
     // registers after reset
-    check_value("ID", 64'(model.read_register(REG_ID)), 64'h5149_0103);
+    check_value("ID", 64'(model.read_register(REG_ID)), 64'h5149_0113);
     check_value("STATUS after reset", 64'(model.read_register(REG_STATUS)), 64'h1);
     model.write_register(REG_STATUS, 32'h1);
     check_value("STATUS cleared", 64'(model.read_register(REG_STATUS)), 64'h0);

@@ -16,6 +16,7 @@ module rate_limiter_tb;
     logic [1:0] pn_length;
     logic [2:0] token_code;
     logic [3:0] key_slot;
+    logic [11:0] key_epoch_high;
     logic [127:0] tag;
   } request_t;
 
@@ -59,6 +60,7 @@ module rate_limiter_tb;
     .decide_pn_length(drive.pn_length),
     .decide_token_code(drive.token_code),
     .decide_key_slot(drive.key_slot),
+    .decide_key_epoch_high(drive.key_epoch_high),
     .decide_tag(drive.tag),
     .decided_valid(decided_valid),
     .decided_verdict(decided_verdict),
@@ -130,9 +132,14 @@ module rate_limiter_tb;
   endfunction
 
   function automatic logic in_window(request_t r, logic [15:0] e, logic live);
-    logic [3:0] previous;
-    previous = e[3:0] - 4'd1;
-    return r.key_slot == e[3:0] || (live && r.key_slot == previous);
+    logic [15:0] token_epoch;
+    token_epoch = {r.key_epoch_high, r.key_slot};
+    return token_epoch == e || (live && token_epoch == e - 16'd1);
+  endfunction
+
+  // the epoch of the slot's key: the latest epoch up to e whose low four bits are the slot
+  function automatic logic [11:0] key_high(logic [3:0] slot, logic [15:0] e);
+    return slot <= e[3:0] ? e[15:4] : e[15:4] - 12'd1;
   endfunction
 
   function automatic logic model_lookup(request_t r);
@@ -476,6 +483,7 @@ module rate_limiter_tb;
     r.bucket = bucket;
     r.token_code = token_code;
     r.key_slot = key_slot;
+    r.key_epoch_high = key_high(key_slot, epoch);
     r.tag = tag;
     r.v2 = 1'($urandom);
     r.pn_length = 2'($urandom);
@@ -568,6 +576,7 @@ module rate_limiter_tb;
     end else begin
       r.key_slot = 4'($urandom);
     end
+    r.key_epoch_high = key_high(r.key_slot, epoch);
     // a small pool of tags gives repeats
     r.tag = {96'h5a5a_0000_1111_2222_3333_4444, 32'($urandom_range(tags - 1)) * 32'h0123_4567};
     if ($urandom_range(99) < 30) begin
@@ -653,6 +662,17 @@ module rate_limiter_tb;
     if (epoch !== 16'd1 || previous_live !== 1'b1) begin
       $error("after one advance: epoch %h live %b", epoch, previous_live);
       errors++;
+    end
+
+    // a token in the current or the previous slot under a key sixteen epochs older
+    begin
+      request_t old_key;
+      old_key = make(11'd5, TOKEN_VALID, 4'd1, {$urandom, $urandom, $urandom, $urandom});
+      old_key.key_epoch_high = old_key.key_epoch_high - 12'd1;
+      expect_reason(old_key, REASON_EPOCH);
+      old_key = make(11'd5, TOKEN_VALID, 4'd0, {$urandom, $urandom, $urandom, $urandom});
+      old_key.key_epoch_high = old_key.key_epoch_high - 12'd1;
+      expect_reason(old_key, REASON_EPOCH);
     end
 
     // A bucket is refilled once per epoch, so replays beyond the credit are dropped in

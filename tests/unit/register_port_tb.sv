@@ -577,7 +577,7 @@ module register_port_tb;
     wait (!front_in_reset() && !core_side_in_reset());
 
     // reset values, with init_busy still high from the neighbour
-    expect_register(REG_ID, 32'h5149_0103);
+    expect_register(REG_ID, 32'h5149_0113);
     expect_register(REG_STATUS, 32'h0000_0003);
     expect_register(REG_EPOCH, 32'd0);
     expect_register(REG_COMMAND, 32'd0);
@@ -620,7 +620,7 @@ module register_port_tb;
     write_register(8'h0F, 32'hffff_ffff);
     write_register(8'h13, 32'hffff_ffff);
     write_register(8'hFF, 32'hffff_ffff);
-    expect_register(REG_ID, 32'h5149_0103);
+    expect_register(REG_ID, 32'h5149_0113);
     expect_register(REG_COUNT_DROP, 32'd0);
     expect_register(REG_TIME, 32'hdead_beef);
     for (int a = 'h13; a < 256; a += 17) begin

@@ -29,6 +29,10 @@ module token_check_tb;
   logic [127:0] install_key;
   logic install_busy;
   logic [15:0] key_valid;
+  logic [15:0] epoch = 16'h0027;
+  logic epoch_write;
+  logic epoch_write_ready = 1'b0;
+  logic [11:0] epoch_write_high;
 
   int cycle;
   int passed;
@@ -57,8 +61,12 @@ module token_check_tb;
     .token_valid(token_valid),
     .token_slot(token_slot),
     .token_code(token_code),
+    .epoch_write(epoch_write),
+    .epoch_write_ready(epoch_write_ready),
+    .epoch_write_high(epoch_write_high),
     .time_now(time_now),
     .lifetime(lifetime),
+    .epoch(epoch),
     .install_start(install_start),
     .install_slot(install_slot),
     .install_key(install_key),
@@ -73,6 +81,25 @@ module token_check_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  // The context store takes the epoch write in the cycle after it is raised.
+  always @(posedge clk) begin
+    epoch_write_ready <= epoch_write === 1'b1 && epoch_write_ready !== 1'b1;
+  end
+
+  // At epoch 0x0027 a key installed into slots 0 to 6 belongs to epochs 0x0030
+  // to 0x0036, and one in slots 7 to 15 to epochs 0x0027 to 0x002F. Slot 7,
+  // the current one, is used by several jobs. An invalid slot reports 0.
+  always @(negedge clk) begin
+    if (epoch_write === 1'b1 && epoch_write_ready === 1'b1) begin
+      logic [3:0] key_slot;
+      logic [11:0] expected;
+      key_slot = job.token[179:176];
+      expected = key_valid[key_slot] !== 1'b1 ? 12'h000 : key_slot < 4'd7 ? 12'h003 : 12'h002;
+      check(epoch_write_high === expected, $sformatf("epoch written for key slot %0d: %03h, expected %03h",
+                                                     key_slot, epoch_write_high, expected));
+    end
   end
 
   // transfers, and the CBC value after the first block

@@ -49,6 +49,7 @@ module verdict_queue_tb;
   logic [1:0] decide_pn_length;
   logic [2:0] decide_token_code;
   logic [3:0] decide_key_slot;
+  logic [11:0] decide_key_epoch_high;
   logic [127:0] decide_tag;
   logic decided_valid = 1'b0;
   logic [63:0] decided_verdict = '0;
@@ -110,6 +111,7 @@ module verdict_queue_tb;
     .decide_pn_length(decide_pn_length),
     .decide_token_code(decide_token_code),
     .decide_key_slot(decide_key_slot),
+    .decide_key_epoch_high(decide_key_epoch_high),
     .decide_tag(decide_tag),
     .decided_valid(decided_valid),
     .decided_verdict(decided_verdict),
@@ -255,6 +257,7 @@ module verdict_queue_tb;
         check(decide_bucket == row[CTX_BUCKET_LSB +: 11], "request bucket");
         check(decide_v2 == row[CTX_V2_BIT], "request v2");
         check(decide_key_slot == row[CTX_TOKEN_LSB + 176 +: 4], "request key slot from token byte 1");
+        check(decide_key_epoch_high == row[CTX_TOKEN_EPOCH_LSB +: 12], "request key epoch from the row's epoch bits");
         check(decide_tag == row[CTX_TOKEN_LSB +: 128], "request tag from token bytes 8 to 23");
         check(decide_token_code == slots[slot].token_code, "request token code");
         if (slots[slot].unchecked) begin
