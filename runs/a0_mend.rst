@@ -37,6 +37,8 @@ The testbench gained the runs ``epoch_stall``, ``epoch_lifetime`` and ``epoch_ba
 
 ``make window-unmended`` keeps the right-hand column as a check: it applies ``tests/unmended/rtl.patch`` (the mend's RTL part reversed) to a copy and wants each run to fail on the window's verdict and on none of the bench's own stimulus checks. Given a patch that only sets ``ID`` back to 0x01, it failed with every run "passed on the RTL from before the mend".
 
+The unit tests follow the new ports. The token check's bench answers each epoch write in the next cycle and checks the epoch written for each job's key slot, the verdict queue's bench checks the epoch taken from the row, and the decision stage's bench gives each request its key's epoch and adds two tokens in the current and previous slot under keys sixteen epochs older, which must get ``EPOCH``. Each new check was seen to fail on a copy of the RTL with one fault put in (key epoch from ``slot <= epoch[3:0]``, the row's epoch bits read one bit off, the window judged by the slot alone). The first CI run after the mend (commit e836941) failed its units step, because the token check's bench still left the new handshake low. The ``ID`` checks of the register port's and the model's unit tests read 0x51490113.
+
 G0's patches were written again against the mended sources (``diff -ruN`` from the mended ``rtl/``, ``model/`` and ``tb/`` to G0's files of commit 04c7a64). ``make g0-src`` gives G0's files byte for byte, and ``make g0`` in a build folder of its own rebuilt G0's DEF byte for byte (MD5 baa0c5cc) at commits eb63eab and 729bc0a.
 
 Layout
