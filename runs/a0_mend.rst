@@ -178,4 +178,6 @@ Both worst setup paths start at ``verdict_ready`` and end at a verdict entry's c
 
 Own checks, run one by one at commit 729bc0a: ``check-utilization`` (53.24% at the start, 52.71% at the end), ``check-vt-share`` (0 SLVT), ``check-clock-tree``, ``check-models`` and ``check-models-b0`` (112 figures at FF, 0 over the tolerance), ``window-unmended``, ``b0-equivalence`` (EQUIVALENT), ``check-floorplan-b0``, ``check-vt-share-b0``, ``reset-xcheck``, ``scan-shift``, ``reset-xcheck-final``, ``scan-shift-final``, ``reset-xcheck-b0`` and ``scan-shift-b0`` pass. ``check-clock-slew-a0`` and ``check-clock-slew-b0`` fail: 15 clock pins over the tree builder's 60 ps target at TT, worst 80.2 ps at TT and 97.7 ps at SS on ``clkbuf_leaf_4_u_verdict__0775_/A``, among them the parser's sample clock gate (68.3 ps at TT). Register clock pins read 41.5 ps at TT. The ``clock_slew`` row in ``signoff/pending`` gives the figure. G0's own checks ran on the G0 rebuilt at 729bc0a and all pass, ``check-floorplan-g0`` against the mended A0's DEF among them. G0's sign-off was not run again, since nothing that it reads changed.
 
-What was not done: ``make signoff`` was not run as one command, C0 to F0 were not built, and the fault's three inputs were run at one seed each, as on G0.
+From a clean checkout of commit 1f2461e with an empty build folder, one ``make signoff`` command (run ``signoff13-make``, 136 minutes) rebuilt A0 and B0 (MD5 76a80897) and G0 (baa0c5cc), ran every own check and the three sign-off runs, and ended with exit 2. The only failures were ``check-clock-slew-a0`` and ``check-clock-slew-b0``. A0 got SIGNOFF PASS (29 checks, its ``record`` check now comparing with the recorded figures), B0 SIGNOFF OPEN on ``frozen`` and ``goals`` alone, and G0 SIGNOFF PASS (29 checks, setup +10.5 ps and hold +2.2 ps, 144.66 mW, as ``signoff11-g0``).
+
+What was not done: C0 to F0 were not built, and the fault's three inputs were run at one seed each, as on G0.

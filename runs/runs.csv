@@ -82,3 +82,4 @@ mend-a0,2026-12-28,729bc0a,layout,1.20,0.0706,0.000,0.0098,2914 entries,0,,"setu
 g0-same,2026-12-28,729bc0a,layout,1.00,,,,712 edges,0,,"make g0 in a build folder of its own at eb63eab and again at 729bc0a: DEF MD5 baa0c5cc, byte for byte G0's of signoff11-g0; its floorplan matches the mended A0's"
 signoff12-a0,2026-12-28,729bc0a,sign-off,1.25,0.0980,0.000,0.0094,,0,,"signoff run signoff/tilcara.toml --record on mend-a0: SIGNOFF PASS, 28 checks pass, 31 min; setup +98.0/+238.4/+316.0 ps SS/TT/FF; hold +28.7/+16.9/+9.4 ps; 128.77 mW; IR 1.11% (VSS); coverage 98.94% lines, 97.40% branches; mutants 27 of 30 and 18 of 20"
 signoff12-b0,2026-12-28,729bc0a,sign-off,1.20,0.0730,0.000,0.0094,,0,,"signoff run signoff/tilcara_b0.toml --record on mend-a0 (B0's DEF equals A0's): SIGNOFF OPEN on its two tool: rows (frozen stops on a start equal to the final layout; touched_cells_pct has no figure), 27 checks pass, 27 min; setup +73.0/+213.4/+291.0 ps SS/TT/FF; 131.25 mW; IR 1.13% (VSS)"
+signoff13-make,2026-12-28,1f2461e,sign-off,1.25,0.0980,0.000,0.0094,2914 entries,0,,"make signoff from a clean checkout with an empty build folder, 136 min, exit 2 on check-clock-slew-a0 and -b0 alone: A0 DEF MD5 76a80897 and G0 baa0c5cc as recorded; A0 SIGNOFF PASS (29 checks), B0 SIGNOFF OPEN on its two tool: rows (28 passed), G0 SIGNOFF PASS (29 checks, +10.5 ps setup, +2.2 ps hold, 144.66 mW); figures equal to runs/signoff.csv"
